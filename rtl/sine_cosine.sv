@@ -1,0 +1,318 @@
+module sine_cosine (
+  input  logic        clk,
+  input  logic [15:0] angle,
+  output logic        sine_negative,
+  output logic        cosine_negative,
+  output logic [14:0] sine_magnitude,
+  output logic [14:0] cosine_magnitude
+);
+
+  // quarter-wave table: 32767 sin(pi/2 j/256) and the rise to entry j + 1
+  function automatic logic [22:0] quarter_entry(input logic [7:0] index);
+    case (index)
+      8'd0: quarter_entry = {15'd0, 8'd201};
+      8'd1: quarter_entry = {15'd201, 8'd201};
+      8'd2: quarter_entry = {15'd402, 8'd201};
+      8'd3: quarter_entry = {15'd603, 8'd201};
+      8'd4: quarter_entry = {15'd804, 8'd201};
+      8'd5: quarter_entry = {15'd1005, 8'd201};
+      8'd6: quarter_entry = {15'd1206, 8'd201};
+      8'd7: quarter_entry = {15'd1407, 8'd201};
+      8'd8: quarter_entry = {15'd1608, 8'd201};
+      8'd9: quarter_entry = {15'd1809, 8'd200};
+      8'd10: quarter_entry = {15'd2009, 8'd201};
+      8'd11: quarter_entry = {15'd2210, 8'd200};
+      8'd12: quarter_entry = {15'd2410, 8'd201};
+      8'd13: quarter_entry = {15'd2611, 8'd200};
+      8'd14: quarter_entry = {15'd2811, 8'd201};
+      8'd15: quarter_entry = {15'd3012, 8'd200};
+      8'd16: quarter_entry = {15'd3212, 8'd200};
+      8'd17: quarter_entry = {15'd3412, 8'd200};
+      8'd18: quarter_entry = {15'd3612, 8'd199};
+      8'd19: quarter_entry = {15'd3811, 8'd200};
+      8'd20: quarter_entry = {15'd4011, 8'd199};
+      8'd21: quarter_entry = {15'd4210, 8'd200};
+      8'd22: quarter_entry = {15'd4410, 8'd199};
+      8'd23: quarter_entry = {15'd4609, 8'd199};
+      8'd24: quarter_entry = {15'd4808, 8'd199};
+      8'd25: quarter_entry = {15'd5007, 8'd198};
+      8'd26: quarter_entry = {15'd5205, 8'd199};
+      8'd27: quarter_entry = {15'd5404, 8'd198};
+      8'd28: quarter_entry = {15'd5602, 8'd198};
+      8'd29: quarter_entry = {15'd5800, 8'd198};
+      8'd30: quarter_entry = {15'd5998, 8'd197};
+      8'd31: quarter_entry = {15'd6195, 8'd198};
+      8'd32: quarter_entry = {15'd6393, 8'd197};
+      8'd33: quarter_entry = {15'd6590, 8'd196};
+      8'd34: quarter_entry = {15'd6786, 8'd197};
+      8'd35: quarter_entry = {15'd6983, 8'd196};
+      8'd36: quarter_entry = {15'd7179, 8'd196};
+      8'd37: quarter_entry = {15'd7375, 8'd196};
+      8'd38: quarter_entry = {15'd7571, 8'd196};
+      8'd39: quarter_entry = {15'd7767, 8'd195};
+      8'd40: quarter_entry = {15'd7962, 8'd195};
+      8'd41: quarter_entry = {15'd8157, 8'd194};
+      8'd42: quarter_entry = {15'd8351, 8'd194};
+      8'd43: quarter_entry = {15'd8545, 8'd194};
+      8'd44: quarter_entry = {15'd8739, 8'd194};
+      8'd45: quarter_entry = {15'd8933, 8'd193};
+      8'd46: quarter_entry = {15'd9126, 8'd193};
+      8'd47: quarter_entry = {15'd9319, 8'd193};
+      8'd48: quarter_entry = {15'd9512, 8'd192};
+      8'd49: quarter_entry = {15'd9704, 8'd192};
+      8'd50: quarter_entry = {15'd9896, 8'd191};
+      8'd51: quarter_entry = {15'd10087, 8'd191};
+      8'd52: quarter_entry = {15'd10278, 8'd191};
+      8'd53: quarter_entry = {15'd10469, 8'd190};
+      8'd54: quarter_entry = {15'd10659, 8'd190};
+      8'd55: quarter_entry = {15'd10849, 8'd190};
+      8'd56: quarter_entry = {15'd11039, 8'd189};
+      8'd57: quarter_entry = {15'd11228, 8'd189};
+      8'd58: quarter_entry = {15'd11417, 8'd188};
+      8'd59: quarter_entry = {15'd11605, 8'd188};
+      8'd60: quarter_entry = {15'd11793, 8'd187};
+      8'd61: quarter_entry = {15'd11980, 8'd187};
+      8'd62: quarter_entry = {15'd12167, 8'd186};
+      8'd63: quarter_entry = {15'd12353, 8'd186};
+      8'd64: quarter_entry = {15'd12539, 8'd186};
+      8'd65: quarter_entry = {15'd12725, 8'd185};
+      8'd66: quarter_entry = {15'd12910, 8'd184};
+      8'd67: quarter_entry = {15'd13094, 8'd185};
+      8'd68: quarter_entry = {15'd13279, 8'd183};
+      8'd69: quarter_entry = {15'd13462, 8'd183};
+      8'd70: quarter_entry = {15'd13645, 8'd183};
+      8'd71: quarter_entry = {15'd13828, 8'd182};
+      8'd72: quarter_entry = {15'd14010, 8'd181};
+      8'd73: quarter_entry = {15'd14191, 8'd181};
+      8'd74: quarter_entry = {15'd14372, 8'd181};
+      8'd75: quarter_entry = {15'd14553, 8'd179};
+      8'd76: quarter_entry = {15'd14732, 8'd180};
+      8'd77: quarter_entry = {15'd14912, 8'd178};
+      8'd78: quarter_entry = {15'd15090, 8'd179};
+      8'd79: quarter_entry = {15'd15269, 8'd177};
+      8'd80: quarter_entry = {15'd15446, 8'd177};
+      8'd81: quarter_entry = {15'd15623, 8'd177};
+      8'd82: quarter_entry = {15'd15800, 8'd176};
+      8'd83: quarter_entry = {15'd15976, 8'd175};
+      8'd84: quarter_entry = {15'd16151, 8'd174};
+      8'd85: quarter_entry = {15'd16325, 8'd174};
+      8'd86: quarter_entry = {15'd16499, 8'd174};
+      8'd87: quarter_entry = {15'd16673, 8'd173};
+      8'd88: quarter_entry = {15'd16846, 8'd172};
+      8'd89: quarter_entry = {15'd17018, 8'd171};
+      8'd90: quarter_entry = {15'd17189, 8'd171};
+      8'd91: quarter_entry = {15'd17360, 8'd170};
+      8'd92: quarter_entry = {15'd17530, 8'd170};
+      8'd93: quarter_entry = {15'd17700, 8'd169};
+      8'd94: quarter_entry = {15'd17869, 8'd168};
+      8'd95: quarter_entry = {15'd18037, 8'd167};
+      8'd96: quarter_entry = {15'd18204, 8'd167};
+      8'd97: quarter_entry = {15'd18371, 8'd166};
+      8'd98: quarter_entry = {15'd18537, 8'd166};
+      8'd99: quarter_entry = {15'd18703, 8'd165};
+      8'd100: quarter_entry = {15'd18868, 8'd164};
+      8'd101: quarter_entry = {15'd19032, 8'd163};
+      8'd102: quarter_entry = {15'd19195, 8'd162};
+      8'd103: quarter_entry = {15'd19357, 8'd162};
+      8'd104: quarter_entry = {15'd19519, 8'd161};
+      8'd105: quarter_entry = {15'd19680, 8'd161};
+      8'd106: quarter_entry = {15'd19841, 8'd159};
+      8'd107: quarter_entry = {15'd20000, 8'd159};
+      8'd108: quarter_entry = {15'd20159, 8'd158};
+      8'd109: quarter_entry = {15'd20317, 8'd158};
+      8'd110: quarter_entry = {15'd20475, 8'd156};
+      8'd111: quarter_entry = {15'd20631, 8'd156};
+      8'd112: quarter_entry = {15'd20787, 8'd155};
+      8'd113: quarter_entry = {15'd20942, 8'd154};
+      8'd114: quarter_entry = {15'd21096, 8'd154};
+      8'd115: quarter_entry = {15'd21250, 8'd153};
+      8'd116: quarter_entry = {15'd21403, 8'd151};
+      8'd117: quarter_entry = {15'd21554, 8'd151};
+      8'd118: quarter_entry = {15'd21705, 8'd151};
+      8'd119: quarter_entry = {15'd21856, 8'd149};
+      8'd120: quarter_entry = {15'd22005, 8'd149};
+      8'd121: quarter_entry = {15'd22154, 8'd147};
+      8'd122: quarter_entry = {15'd22301, 8'd147};
+      8'd123: quarter_entry = {15'd22448, 8'd146};
+      8'd124: quarter_entry = {15'd22594, 8'd145};
+      8'd125: quarter_entry = {15'd22739, 8'd145};
+      8'd126: quarter_entry = {15'd22884, 8'd143};
+      8'd127: quarter_entry = {15'd23027, 8'd143};
+      8'd128: quarter_entry = {15'd23170, 8'd141};
+      8'd129: quarter_entry = {15'd23311, 8'd141};
+      8'd130: quarter_entry = {15'd23452, 8'd140};
+      8'd131: quarter_entry = {15'd23592, 8'd139};
+      8'd132: quarter_entry = {15'd23731, 8'd139};
+      8'd133: quarter_entry = {15'd23870, 8'd137};
+      8'd134: quarter_entry = {15'd24007, 8'd136};
+      8'd135: quarter_entry = {15'd24143, 8'd136};
+      8'd136: quarter_entry = {15'd24279, 8'd134};
+      8'd137: quarter_entry = {15'd24413, 8'd134};
+      8'd138: quarter_entry = {15'd24547, 8'd133};
+      8'd139: quarter_entry = {15'd24680, 8'd131};
+      8'd140: quarter_entry = {15'd24811, 8'd131};
+      8'd141: quarter_entry = {15'd24942, 8'd130};
+      8'd142: quarter_entry = {15'd25072, 8'd129};
+      8'd143: quarter_entry = {15'd25201, 8'd128};
+      8'd144: quarter_entry = {15'd25329, 8'd127};
+      8'd145: quarter_entry = {15'd25456, 8'd126};
+      8'd146: quarter_entry = {15'd25582, 8'd126};
+      8'd147: quarter_entry = {15'd25708, 8'd124};
+      8'd148: quarter_entry = {15'd25832, 8'd123};
+      8'd149: quarter_entry = {15'd25955, 8'd122};
+      8'd150: quarter_entry = {15'd26077, 8'd121};
+      8'd151: quarter_entry = {15'd26198, 8'd121};
+      8'd152: quarter_entry = {15'd26319, 8'd119};
+      8'd153: quarter_entry = {15'd26438, 8'd118};
+      8'd154: quarter_entry = {15'd26556, 8'd118};
+      8'd155: quarter_entry = {15'd26674, 8'd116};
+      8'd156: quarter_entry = {15'd26790, 8'd115};
+      8'd157: quarter_entry = {15'd26905, 8'd114};
+      8'd158: quarter_entry = {15'd27019, 8'd114};
+      8'd159: quarter_entry = {15'd27133, 8'd112};
+      8'd160: quarter_entry = {15'd27245, 8'd111};
+      8'd161: quarter_entry = {15'd27356, 8'd110};
+      8'd162: quarter_entry = {15'd27466, 8'd109};
+      8'd163: quarter_entry = {15'd27575, 8'd108};
+      8'd164: quarter_entry = {15'd27683, 8'd107};
+      8'd165: quarter_entry = {15'd27790, 8'd106};
+      8'd166: quarter_entry = {15'd27896, 8'd105};
+      8'd167: quarter_entry = {15'd28001, 8'd104};
+      8'd168: quarter_entry = {15'd28105, 8'd103};
+      8'd169: quarter_entry = {15'd28208, 8'd102};
+      8'd170: quarter_entry = {15'd28310, 8'd101};
+      8'd171: quarter_entry = {15'd28411, 8'd99};
+      8'd172: quarter_entry = {15'd28510, 8'd99};
+      8'd173: quarter_entry = {15'd28609, 8'd97};
+      8'd174: quarter_entry = {15'd28706, 8'd97};
+      8'd175: quarter_entry = {15'd28803, 8'd95};
+      8'd176: quarter_entry = {15'd28898, 8'd94};
+      8'd177: quarter_entry = {15'd28992, 8'd93};
+      8'd178: quarter_entry = {15'd29085, 8'd92};
+      8'd179: quarter_entry = {15'd29177, 8'd91};
+      8'd180: quarter_entry = {15'd29268, 8'd90};
+      8'd181: quarter_entry = {15'd29358, 8'd89};
+      8'd182: quarter_entry = {15'd29447, 8'd87};
+      8'd183: quarter_entry = {15'd29534, 8'd87};
+      8'd184: quarter_entry = {15'd29621, 8'd85};
+      8'd185: quarter_entry = {15'd29706, 8'd85};
+      8'd186: quarter_entry = {15'd29791, 8'd83};
+      8'd187: quarter_entry = {15'd29874, 8'd82};
+      8'd188: quarter_entry = {15'd29956, 8'd81};
+      8'd189: quarter_entry = {15'd30037, 8'd80};
+      8'd190: quarter_entry = {15'd30117, 8'd78};
+      8'd191: quarter_entry = {15'd30195, 8'd78};
+      8'd192: quarter_entry = {15'd30273, 8'd76};
+      8'd193: quarter_entry = {15'd30349, 8'd75};
+      8'd194: quarter_entry = {15'd30424, 8'd74};
+      8'd195: quarter_entry = {15'd30498, 8'd73};
+      8'd196: quarter_entry = {15'd30571, 8'd72};
+      8'd197: quarter_entry = {15'd30643, 8'd71};
+      8'd198: quarter_entry = {15'd30714, 8'd69};
+      8'd199: quarter_entry = {15'd30783, 8'd69};
+      8'd200: quarter_entry = {15'd30852, 8'd67};
+      8'd201: quarter_entry = {15'd30919, 8'd66};
+      8'd202: quarter_entry = {15'd30985, 8'd65};
+      8'd203: quarter_entry = {15'd31050, 8'd63};
+      8'd204: quarter_entry = {15'd31113, 8'd63};
+      8'd205: quarter_entry = {15'd31176, 8'd61};
+      8'd206: quarter_entry = {15'd31237, 8'd60};
+      8'd207: quarter_entry = {15'd31297, 8'd59};
+      8'd208: quarter_entry = {15'd31356, 8'd58};
+      8'd209: quarter_entry = {15'd31414, 8'd56};
+      8'd210: quarter_entry = {15'd31470, 8'd56};
+      8'd211: quarter_entry = {15'd31526, 8'd54};
+      8'd212: quarter_entry = {15'd31580, 8'd53};
+      8'd213: quarter_entry = {15'd31633, 8'd52};
+      8'd214: quarter_entry = {15'd31685, 8'd51};
+      8'd215: quarter_entry = {15'd31736, 8'd49};
+      8'd216: quarter_entry = {15'd31785, 8'd48};
+      8'd217: quarter_entry = {15'd31833, 8'd47};
+      8'd218: quarter_entry = {15'd31880, 8'd46};
+      8'd219: quarter_entry = {15'd31926, 8'd45};
+      8'd220: quarter_entry = {15'd31971, 8'd43};
+      8'd221: quarter_entry = {15'd32014, 8'd43};
+      8'd222: quarter_entry = {15'd32057, 8'd41};
+      8'd223: quarter_entry = {15'd32098, 8'd39};
+      8'd224: quarter_entry = {15'd32137, 8'd39};
+      8'd225: quarter_entry = {15'd32176, 8'd37};
+      8'd226: quarter_entry = {15'd32213, 8'd37};
+      8'd227: quarter_entry = {15'd32250, 8'd35};
+      8'd228: quarter_entry = {15'd32285, 8'd33};
+      8'd229: quarter_entry = {15'd32318, 8'd33};
+      8'd230: quarter_entry = {15'd32351, 8'd31};
+      8'd231: quarter_entry = {15'd32382, 8'd30};
+      8'd232: quarter_entry = {15'd32412, 8'd29};
+      8'd233: quarter_entry = {15'd32441, 8'd28};
+      8'd234: quarter_entry = {15'd32469, 8'd26};
+      8'd235: quarter_entry = {15'd32495, 8'd26};
+      8'd236: quarter_entry = {15'd32521, 8'd24};
+      8'd237: quarter_entry = {15'd32545, 8'd22};
+      8'd238: quarter_entry = {15'd32567, 8'd22};
+      8'd239: quarter_entry = {15'd32589, 8'd20};
+      8'd240: quarter_entry = {15'd32609, 8'd19};
+      8'd241: quarter_entry = {15'd32628, 8'd18};
+      8'd242: quarter_entry = {15'd32646, 8'd17};
+      8'd243: quarter_entry = {15'd32663, 8'd15};
+      8'd244: quarter_entry = {15'd32678, 8'd14};
+      8'd245: quarter_entry = {15'd32692, 8'd13};
+      8'd246: quarter_entry = {15'd32705, 8'd12};
+      8'd247: quarter_entry = {15'd32717, 8'd11};
+      8'd248: quarter_entry = {15'd32728, 8'd9};
+      8'd249: quarter_entry = {15'd32737, 8'd8};
+      8'd250: quarter_entry = {15'd32745, 8'd7};
+      8'd251: quarter_entry = {15'd32752, 8'd5};
+      8'd252: quarter_entry = {15'd32757, 8'd4};
+      8'd253: quarter_entry = {15'd32761, 8'd4};
+      8'd254: quarter_entry = {15'd32765, 8'd1};
+      8'd255: quarter_entry = {15'd32766, 8'd1};
+    endcase
+  endfunction
+
+  // A point 16384 - u of the quarter wave is read as entry 255 - j with fraction 64 - f, which
+  // gives the same interpolation as entry j' = (16384 - u) >> 6 and keeps every table address a
+  // plain register output.
+  logic [1:0]  quadrant;
+  logic [7:0]  index;
+  logic [6:0]  forward_fraction;
+  logic [6:0]  reverse_fraction;
+  logic [22:0] forward_entry;
+  logic [22:0] reverse_entry;
+
+  assign quadrant = angle[15:14];
+  assign index = angle[13:6];
+  assign forward_fraction = {1'b0, angle[5:0]};
+  assign reverse_fraction = 7'd64 - forward_fraction;
+  assign forward_entry = quarter_entry(index);
+  assign reverse_entry = quarter_entry(~index);
+
+  // table lookup
+  logic [14:0] sine_base;
+  logic [7:0]  sine_slope;
+  logic [6:0]  sine_fraction;
+  logic [14:0] cosine_base;
+  logic [7:0]  cosine_slope;
+  logic [6:0]  cosine_fraction;
+
+  always_ff @(posedge clk) begin
+    {sine_base, sine_slope} <= quadrant[0] ? reverse_entry : forward_entry;
+    sine_fraction <= quadrant[0] ? reverse_fraction : forward_fraction;
+    sine_negative <= quadrant[1];
+    {cosine_base, cosine_slope} <= quadrant[0] ? forward_entry : reverse_entry;
+    cosine_fraction <= quadrant[0] ? forward_fraction : reverse_fraction;
+    cosine_negative <= quadrant[1] ^ quadrant[0];
+  end
+
+  // interpolation, the base enters at 64 times its weight so that one sum is floored
+  logic [20:0] sine_sum;
+  logic [20:0] cosine_sum;
+
+  assign sine_sum = {sine_base, 6'd0} + 21'(sine_slope * sine_fraction) + 21'd32;
+  assign cosine_sum = {cosine_base, 6'd0} + 21'(cosine_slope * cosine_fraction) + 21'd32;
+
+  always_ff @(posedge clk) begin
+    sine_magnitude <= 15'(sine_sum >> 6);
+    cosine_magnitude <= 15'(cosine_sum >> 6);
+  end
+
+endmodule
