@@ -1,0 +1,561 @@
+from . import registers as reg
+from .decoder import OP_READ, OP_WRITE, header
+from .estimator import iteration_cycles
+from .feedback import FeedbackPath, feedback_words
+from .harness import run_top
+from .params import LATENCY
+from .scenario import TopScenario
+from .signals import Multitone, pack_complex
+from .top import TopModel
+from .timing import NOMINAL
+
+CASES = {}
+LAST_RUN = {}
+
+
+def case(name):
+    def register(function):
+        CASES[name] = function
+        return function
+    return register
+
+
+def signed12(value):
+    return value & 0xFFF
+
+
+def write_profile(scenario, channel, profile, frequency, step, modulus, phase):
+    return scenario.write(channel, reg.profile_register(profile, 0),
+                          reg.profile_words(frequency, step, modulus, phase))
+
+
+def write_coefficients(scenario, channel, values, commit=True):
+    scenario.write(channel, reg.SHADOW, [signed12(v) for v in values])
+    if commit:
+        scenario.write(channel, reg.COMMIT, [1])
+    return scenario
+
+
+def estimator_setting(scenario, channel, word_offset, lane_shift, h_minus, h_zero, h_plus, step):
+    return scenario.write(reg.ESTIMATOR, reg.EST_CHANNEL,
+                          [channel, word_offset | lane_shift << 16, signed12(h_minus),
+                           signed12(h_zero), signed12(h_plus), step])
+
+
+def finish(scenario, taps, info, feedback=None, fixed_ring_delay=False):
+    if scenario.cursor > len(scenario):
+        raise ValueError(f"case needs {scenario.cursor} cycles, has {len(scenario)}")
+    if feedback is not None:
+        channel, path, start, stop = feedback
+        # the feedback is derived from the channel's own dac words, which do not depend on it
+        for _ in range(2):
+            model = TopModel(taps, scenario.lines, NOMINAL)
+            dac, _ = model.run()
+            words = feedback_words(path, [row[channel] for row in dac])
+            scenario.feedback(start, stop, lambda c: words[c])
+    stim, expect, responses, model, merged = run_top(taps, scenario.lines, fixed_ring_delay)
+    LAST_RUN["model"] = model
+    info = dict(info)
+    info.setdefault("latency_cycles", LATENCY)
+    iterations = getattr(model.estimator, "iterations", [])
+    if iterations:
+        info["lms_iteration_cycles"] = " ".join(str(it["cycles"]) for it in iterations)
+        info["lms_iterations"] = "; ".join(
+            f"channel {it['setting'].channel} V {it['valid_words']} wo {it['setting'].word_offset} "
+            f"ls {it['setting'].lane_shift} active {it['active']} shadow {it['result']}"
+            for it in iterations)
+    return stim, expect, responses, info
+
+
+@case("top_workload")
+def workload(taps):
+    n = 2 * taps
+    cycles = 3300
+    s = TopScenario(cycles)
+    s.reset(0, 32)
+    first = 36
+    sources = [Multitone(100 + k, 22000).word for k in range(4)]
+    s.all_samples(first, cycles, sources)
+
+    # profiles on every channel
+    s.at(first)
+    for k in range(4):
+        for p in range(4):
+            frequency = (0x0400_0000_0000 * (p + 1) + 0x0011_1111_1111 * k) & 0xFFFF_FFFF_FFFF
+            write_profile(s, k, p, frequency, 1 + 37 * p + k, 1000 + 3 * p + k, 0x1000_0000_0000 * (4 * k + p))
+    configured = s.cursor
+
+    # hops on every channel at several cycle positions
+    for k in range(4):
+        s.hop(k, configured + 32 + k, 1)
+        s.hop(k, configured + 60, 2)
+        s.hop(k, configured + 61 + 3 * k, 3)
+    for c in range(configured + 100, cycles - 40, 97):
+        for k in range(4):
+            s.hop(k, c + 5 * k, (c // 97 + k) % 4)
+
+    # coefficients, estimator setting and arm
+    s.at(configured + 10)
+    start_values = [[40, -30, 12, -60, 25, -8][:n], [-20, 15, 0, 33, -12, 5][:n],
+                    [30, -10, 5, -45, 12, -6][:n], [0, 0, 0, 0, 0, 0][:n]]
+    for k in range(4):
+        write_coefficients(s, k, start_values[k])
+    estimator_setting(s, 2, 17, 2, 261, 609, 0, 5)
+    arm_edge = s.cursor
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
+    armed = arm_edge + 1 + 16
+
+    # trigger once the rings have wrapped, then one iteration on channel 2
+    trigger_edge = armed + 1100 - 8
+    s.trigger(trigger_edge)
+    start_edge = trigger_edge + 40
+    s.at(start_edge).write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START])
+    busy_end = start_edge + 1 + 4 + iteration_cycles(1024, 17) + 16
+
+    # traffic on the other channels while the iteration runs
+    s.at(start_edge + 200)
+    write_coefficients(s, 0, [60, -40, 20, -70, 30, -10][:n])
+    write_coefficients(s, 1, [-25, 10, 4, 40, -15, 6][:n])
+    s.at(start_edge + 600).read(reg.TOP, reg.TOP_ID)
+
+    # read back the iteration, then commit its coefficients
+    s.at(busy_end)
+    s.read(reg.ESTIMATOR, reg.EST_STATUS)
+    s.read(2, reg.SHADOW, n)
+    s.write(2, reg.COMMIT, [1]).idle(24)
+    s.read(2, reg.ACTIVE, n)
+    s.read(reg.ESTIMATOR, reg.FB_STATUS, 2)
+    s.read(2, reg.RING_STATUS)
+    s.read(reg.ESTIMATOR, reg.ring_register(5, 0), 2)
+    s.read(2, reg.ring_register(5, 0), 2)
+    if s.cursor > cycles - 20:
+        raise ValueError(f"workload needs {s.cursor} cycles")
+
+    path = FeedbackPath(0.85, 14, 0.3, second=(0.004, 0.001), third=(-0.012, 0.002))
+    return finish(s, taps, {
+        "tests": "sustained workload: four channels at four samples per cycle, hops on every "
+                 "channel, coefficient writes and commits, arm, trigger, one block-LMS iteration "
+                 "on channel 2 against a feedback stream with gain 0.85, a 0.3-sample delay and "
+                 "second- and third-order images, read-back of shadow coefficients and status",
+        "samples_per_cycle": 4,
+        "full_rate_window": f"{first + LATENCY} {cycles - 1}",
+        "feedback_path": "gain 0.85, delay 14 + 0.3 samples after the DAC pins, "
+                         "images a2 (0.004, 0.001) a3 (-0.012, 0.002)",
+    }, feedback=(2, path, 0, cycles))
+
+
+def corner_words():
+    return [
+        pack_complex([(32767, -32768), (-32768, 32767), (-32768, -32768), (32767, 32767)]),
+        pack_complex([(0, -32768), (-32768, 0), (32767, 0), (0, 32767)]),
+        pack_complex([(32767, -32768)] * 4),
+        pack_complex([(-32768, 32767)] * 4),
+    ]
+
+
+@case("top_corners")
+def corners(taps):
+    n = 2 * taps
+    cycles = 900
+    s = TopScenario(cycles)
+    s.reset(0, 32)
+    first = 36
+    words = corner_words()
+    for k in range(4):
+        s.samples(k, first, cycles, lambda c, k=k: words[(c // 37 + k) % 4])
+
+    # fixed angles at 45, 135, 225 and 315 degrees, one per profile
+    s.at(first)
+    for k in range(4):
+        for p in range(4):
+            write_profile(s, k, p, 0, 0, 1, (0x2000 + 0x4000 * p) << 32)
+    ready = s.cursor + 32
+    for k in range(4):
+        for j in range(8):
+            s.hop(k, ready + 60 * j + 7 * k, (j + k) % 4)
+
+    # coefficients at the limits: guard bits and requantizer saturation
+    limits = [[2047] * n, [-2048] * n, [2047] * taps + [-2048] * taps, [-2048] * taps + [2047] * taps]
+    s.at(ready + 100)
+    for k in range(4):
+        write_coefficients(s, k, limits[k])
+    s.at(ready + 300)
+    for k in range(4):
+        write_coefficients(s, k, limits[(k + 1) % 4])
+
+    # invalid words between full-scale words
+    for c in range(ready + 150, cycles, 11):
+        for k in range(4):
+            s.lines[c].smp_valid[k] = 0
+            s.lines[c].smp_data[k] = 0
+    return finish(s, taps, {"tests": "full-scale corner samples at 45, 135, 225 and 315 degrees "
+                                     "on all channels, mixer symmetric saturation, corrector guard "
+                                     "bits and requantizer saturation with coefficients at the "
+                                     "limits, invalid words between full-scale words"})
+
+
+@case("top_hops")
+def hops(taps):
+    cycles = 1700
+    s = TopScenario(cycles)
+    s.reset(0, 32)
+    first = 36
+    for k in range(4):
+        s.samples(k, first, cycles, Multitone(200 + k, 26000).word)
+
+    # first word after reset runs at phase 0 with no hop
+    s.at(first)
+    for k in range(4):
+        for p in range(4):
+            write_profile(s, k, p, (0x0123_4567_89AB * (p + 1) + 0x0F0F_0F0F * k) & 0xFFFF_FFFF_FFFF,
+                          7 * p + 3, 11 + 13 * p + k, 0x2000_0000_0000 * p)
+    last = s.cursor - 1
+
+    # hops exactly 32 cycles after the last word, one channel a cycle later than the next
+    for k in range(4):
+        s.hop(k, last + 32 + k, 1 + k % 3)
+
+    # hops on every cycle for sixteen cycles, at a different profile order per channel
+    base = last + 80
+    for j in range(16):
+        for k in range(4):
+            s.hop(k, base + j, (j + k) % 4)
+
+    # hops on every cycle of a packet that writes another profile of the same channel
+    s.at(base + 40)
+    start = s.cursor
+    write_profile(s, 0, 3, 0x0800_0000_0000, 1, 3, 0x4000_0000_0000)
+    for c in range(start, s.cursor):
+        s.hop(0, c, c % 3)
+
+    # a write to the running profile waits for the next hop (R4), also with A >= B and B = 0
+    s.at(base + 100)
+    for k in range(4):
+        s.hop(k, base + 90 + k, 2)
+    for k in range(4):
+        write_profile(s, k, 2, 0x0100_0000_0000 + k, [5, 0xFFFF_FFFF, 7, 1000][k],
+                      [9, 10, 0, 1000][k], 0x8000_0000_0000)
+    written = s.cursor - 1
+    for k in range(4):
+        s.hop(k, written + 40 + 3 * k, 2)
+        s.hop(k, written + 200 + k, 3)
+        s.hop(k, written + 201 + k, 2)
+    s.at(written + 300)
+    for k in range(4):
+        s.read(k, reg.profile_register(2, 0), 7)
+    return finish(s, taps, {"tests": "first word after reset without a hop, hops 32 cycles after "
+                                     "the profile write, hops on every cycle on all channels, hops "
+                                     "during a packet to another profile, a write to the running "
+                                     "profile taking effect only at the next hop, A >= B and B = 0"})
+
+
+def random_feedback(seed):
+    from .signals import random_words
+    words = random_words(seed)
+    return lambda c: words(c) & 0xFFFF_FFFF_FFFF_FFFF
+
+
+def ring_words(address, count):
+    return reg.ring_register(address, 0), 2 * count
+
+
+@case("top_ring")
+def ring(taps):
+    cycles = 4200
+    s = TopScenario(cycles)
+    s.reset(0, 32)
+    first = 36
+    for k in range(4):
+        s.samples(k, first, cycles, Multitone(300 + k, 28000).word)
+    s.feedback(first, cycles, random_feedback(310))
+
+    s.at(first)
+    s.read(0, reg.RING_STATUS).read(reg.ESTIMATOR, reg.FB_STATUS, 2)
+
+    # partial capture with register reads of old words while the capture runs
+    arm = s.cursor
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
+    armed = arm + 1 + 16
+    s.at(armed + 300).read(3, *ring_words(10, 4)).read(reg.ESTIMATOR, *ring_words(20, 2))
+    trigger = s.cursor + 10
+    s.trigger(trigger)
+    newest = trigger + 8 - armed
+    s.at(trigger + 40)
+    for k in range(4):
+        s.read(k, reg.RING_STATUS)
+    s.read(reg.ESTIMATOR, reg.FB_STATUS, 2)
+    s.read(1, *ring_words(newest - 1, 2)).read(1, *ring_words(0, 1))
+    s.read(reg.ESTIMATOR, *ring_words(newest - 1, 2))
+
+    # re-arm in the port time of a trigger: the arm wins and the rings keep capturing
+    arm = s.cursor
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
+    armed = arm + 1 + 16
+    s.trigger(armed - 8)
+
+    # wrap with overrun, a short gap in the feedback valid, then freeze
+    s.feedback(armed + 700, armed + 703, None, valid=0)
+    s.trigger(armed + 1200 - 8)
+    s.at(armed + 1230)
+    for k in range(4):
+        s.read(k, reg.RING_STATUS)
+    s.read(reg.ESTIMATOR, reg.FB_STATUS, 2)
+    s.write(0, reg.RING_CLEAR, [1]).write(2, reg.RING_CLEAR, [1])
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.CLEAR_FB_OVERRUN]).idle(8)
+    for k in range(4):
+        s.read(k, reg.RING_STATUS)
+    s.read(reg.ESTIMATOR, reg.FB_STATUS)
+    s.read(0, *ring_words(175, 4)).read(reg.ESTIMATOR, *ring_words(175, 4))
+
+    return finish(s, taps, {"tests": "ring arm, partial capture and freeze on all rings, register "
+                                     "reads colliding with capture writes, re-arm in the port time "
+                                     "of a trigger (arm wins), wrap, count saturation, overrun, "
+                                     "clear while frozen, feedback valid gap"})
+
+
+@case("top_overrun")
+def overrun(taps):
+    cycles = 1500
+    s = TopScenario(cycles)
+    s.reset(0, 32)
+    first = 36
+    for k in range(4):
+        s.samples(k, first, cycles, Multitone(400 + k, 20000).word)
+    s.feedback(first, cycles, random_feedback(410))
+
+    # a clear while a full ring captures is undone by the next write
+    s.at(first)
+    arm = s.cursor
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
+    armed = arm + 1 + 16
+    s.at(armed + 1100).write(3, reg.RING_CLEAR, [1])
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.CLEAR_FB_OVERRUN])
+    s.write(1, reg.RING_CLEAR, [0])
+    trigger = s.cursor + 20
+    s.trigger(trigger)
+    s.at(trigger + 40)
+    for k in range(4):
+        s.read(k, reg.RING_STATUS)
+    s.read(reg.ESTIMATOR, reg.FB_STATUS, 2)
+    return finish(s, taps, {"tests": "overrun cleared while a full ring captures is set again by "
+                                     "the next write; a clear write with bit 0 low changes nothing"})
+
+
+@case("top_iteration")
+def iteration(taps):
+    n = 2 * taps
+    cycles = 5750
+    s = TopScenario(cycles)
+    s.reset(0, 32)
+    first = 36
+    for k in range(4):
+        s.samples(k, first, cycles, Multitone(500 + k, 24000).word)
+    s.at(first)
+    for k in range(4):
+        write_profile(s, k, 0, 0x2AAA_AAAA_AAAB + 0x0101_0101 * k, 0, 1, 0)
+    for k in range(4):
+        s.hop(k, s.cursor + 32, 0)
+    s.idle(40)
+    write_coefficients(s, 1, [20, -10, 5, -30, 10, -5][:n])
+
+    # an empty block reports an error in one cycle and writes nothing
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START]).idle(20)
+    s.read(reg.ESTIMATOR, reg.EST_STATUS)
+
+    # the smallest block: V = 6 words with word offset 3
+    estimator_setting(s, 1, 3, 1, 261, 609, 0, 5)
+    arm = s.cursor
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
+    armed = arm + 1 + 16
+    s.trigger(armed + 5 - 8)
+    s.at(armed + 40).write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START])
+    s.read(reg.ESTIMATOR, *ring_words(2, 1), wait=60)
+    s.read(reg.ESTIMATOR, reg.EST_STATUS).read(reg.ESTIMATOR, reg.FB_VALID_WORDS)
+    s.read(1, reg.SHADOW, n)
+
+    # the longest block, V = 1024 and word offset 0, with an arm, a start and a ring read
+    # issued while it runs
+    estimator_setting(s, 1, 0, 0, 261, 609, 0, 6)
+    arm = s.cursor
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
+    armed = arm + 1 + 16
+    trigger = armed + 1100 - 8
+    s.trigger(trigger)
+    start = trigger + 40
+    s.at(start).write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START])
+    s.at(start + 100).write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START])
+    s.write(3, reg.COMMIT, [1])
+    s.at(start + 200).read(1, *ring_words(600, 1), wait=1100)
+    s.read(reg.ESTIMATOR, reg.EST_STATUS)
+    s.read(1, reg.SHADOW, n)
+    s.write(1, reg.COMMIT, [1])
+
+    # the held arm restarted the rings; a second full block with inverted feedback (h_0 < 0)
+    estimator_setting(s, 1, 17, 2, -261, -609, 0, 6)
+    second = start + 4 + iteration_cycles(1024, 0) + 1060
+    s.trigger(second)
+    s.at(second + 40).write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START])
+    s.at(second + 40 + 4 + iteration_cycles(1024, 17) + 20)
+    s.read(reg.ESTIMATOR, reg.EST_STATUS).read(reg.ESTIMATOR, reg.FB_VALID_WORDS)
+    s.read(1, reg.SHADOW, n)
+
+    positive = FeedbackPath(0.85, 14, 0.3, second=(0.004, 0.001), third=(-0.012, 0.002))
+    negative = FeedbackPath(-0.85, 14, 0.3, second=(0.004, 0.001), third=(-0.012, 0.002))
+    split = start + 1100
+
+    class Switched:
+        def analog(self, dac):
+            return positive.analog(dac)
+
+        def receive(self, analog):
+            low = positive.receive(analog)
+            high = negative.receive(analog)
+            return low[:4 * split] + high[4 * split:]
+
+    return finish(s, taps, {
+        "tests": "block-LMS iterations: empty block (error, one cycle), the smallest block "
+                 "(V = 6, word offset 3), the longest block (V = 1024, word offset 0) with an arm, "
+                 "a start, a commit of another channel and a ring read issued while it runs, and "
+                 "a full block with inverted feedback gain (h_0 < 0)",
+        "feedback_path": "gain 0.85 (then -0.85 from the second capture on), delay 14 + 0.3 "
+                         "samples, images a2 (0.004, 0.001) a3 (-0.012, 0.002)",
+    }, feedback=(1, Switched(), first, cycles))
+
+
+@case("top_packets")
+def packets(taps):
+    cycles = 3400
+    s = TopScenario(cycles)
+    s.reset(0, 32)
+    first = 36
+    for k in range(4):
+        s.samples(k, first, cycles, Multitone(600 + k, 15000).word)
+
+    # well-formed accesses of every target, with estimator reset values first
+    s.at(first)
+    s.read(reg.TOP, reg.TOP_ID, 2).read(reg.ESTIMATOR, reg.EST_ID, 11)
+    s.write(reg.TOP, reg.SCRATCH, [0xA5A5_5A5A]).read(reg.TOP, reg.SCRATCH)
+    estimator_setting(s, 3, 0x3FF, 3, -1, -2048, 2047, 15)
+    s.read(reg.ESTIMATOR, reg.EST_CHANNEL, 6)
+
+    # invalid op codes are consumed alone, the next word is a header
+    s.words([header(0, 0, 0x0020, 4), header(3, 2, 0x0100, 2)])
+    s.write(0, reg.SHADOW, [0x7FF, 0x800])
+    s.words([header(3, 7, 0x1234, 256, reserved=7)])
+    s.read(0, reg.SHADOW, 2)
+
+    # invalid targets: write data is consumed and dropped, a read returns no data
+    s.words([header(OP_WRITE, 6, reg.SCRATCH, 3), 1, 2, 3])
+    s.words([header(OP_READ, 7, reg.SCRATCH, 5)]).idle(60)
+    s.read(reg.TOP, reg.SCRATCH)
+
+    # reserved bits set
+    s.words([header(OP_WRITE, reg.TOP, reg.SCRATCH, 2, reserved=1), 0x1111_1111, 0x2222_2222])
+    s.words([header(OP_READ, reg.TOP, reg.SCRATCH, 1, reserved=4)]).idle(60)
+    s.read(reg.TOP, reg.SCRATCH)
+
+    # unmapped addresses read 0 and ignore writes, read-only registers ignore writes
+    s.write(0, 0x0003, [0xFFFF_FFFF]).write(0, reg.CH_ID, [0]).write(reg.ESTIMATOR, 0x000B, [7])
+    s.write(1, reg.profile_register(0, 7), [0x55]).write(reg.TOP, reg.TOP_ID, [0])
+    s.read(0, 0x0003).read(0, reg.CH_ID).read(reg.ESTIMATOR, 0x000B).read(1, reg.profile_register(0, 7))
+    s.read(reg.TOP, 0x0002).read(reg.TOP, reg.TOP_ID).read(0, reg.COMMIT).read(0, reg.RING_CLEAR)
+    s.read(reg.ESTIMATOR, reg.EST_CTRL).read(0, reg.SHADOW + 2 * taps, 2)
+
+    # the longest write, 256 words from address 0 of the top
+    s.write(reg.TOP, 0x0000, [0x0100_0000 + k for k in range(256)])
+    s.read(reg.TOP, reg.TOP_ID, 3)
+
+    # back-pressure: two status words waiting stop the input lane
+    hold = s.cursor + 4
+    for c in range(hold, hold + 120):
+        s.lines[c].cfg_out_ready = 0
+    s.at(hold).write(reg.TOP, reg.SCRATCH, [0x1234_5678]).write(2, reg.SHADOW, [0x123])
+    for c in range(s.cursor + 16, hold + 118):
+        s.lines[c].check_in_ready_low = 1
+    s.at(hold + 140).read(reg.TOP, reg.SCRATCH).read(2, reg.SHADOW)
+
+    # a read drained at half rate, and a read held behind a stalled output lane
+    start = s.cursor
+    for c in range(start, start + 400):
+        s.lines[c].cfg_out_ready = c & 1
+    s.read(1, reg.profile_register(0, 0), 8, wait=200)
+    stall = s.cursor
+    for c in range(stall, stall + 80):
+        s.lines[c].cfg_out_ready = 0
+    s.read(reg.TOP, reg.TOP_ID, 2, wait=80)
+    for c in range(stall + 3, stall + 78):
+        s.lines[c].check_in_ready_low = 1
+    s.write(reg.TOP, reg.SCRATCH, [0xFEED_0001]).read(reg.TOP, reg.SCRATCH)
+    return finish(s, taps, {
+        "tests": "packets to every target, invalid op codes, invalid targets, reserved bits, "
+                 "unmapped and write-only addresses, the longest write, back-pressure on cfg_out",
+        "exact": "cfg_out words and their order, DAC words, cfg_in_ready low where marked; "
+                 "the timing of cfg_out words is not checked",
+    })
+
+
+@case("top_resets")
+def resets(taps):
+    n = 2 * taps
+    cycles = 2000
+    s = TopScenario(cycles)
+    s.reset(0, 32)
+    first = 36
+    for k in range(4):
+        s.samples(k, 0, cycles, Multitone(700 + k, 25000).word)
+    s.feedback(0, cycles, random_feedback(710))
+    for c in range(3, 36):
+        s.lines[c].check_in_ready_low = 1
+
+    # first cycle after the power-up reset: a packet, samples and a hop
+    s.hop(3, first, 2)
+    s.at(first).write(reg.TOP, reg.SCRATCH, [0x0BAD_F00D])
+    for k in range(4):
+        write_profile(s, k, 1, 0x0555_5555_5555 + k, 3, 7, 0x1000_0000_0000 * k)
+    write_coefficients(s, 0, [100, -100, 50, -50, 25, -25][:n])
+    s.write(reg.ESTIMATOR, reg.EST_H_0, [0x200])
+    for k in range(4):
+        s.hop(k, s.cursor + 32, 1)
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
+    s.trigger(s.cursor + 200)
+    s.at(s.cursor + 240).write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START])
+    running = s.cursor
+
+    # reset of clk_tx alone, at minimum length, during an iteration and a packet
+    s.at(running + 100).words([header(OP_WRITE, 1, reg.SHADOW, 5), 11, 22])
+    tx_reset = s.cursor
+    tx_end = s.reset(tx_reset, 32)
+    for c in range(tx_reset + 3, tx_end + 4):
+        s.lines[c].check_in_ready_low = 1
+
+    # first cycle after it: a read, and samples at phase 0 with no hop
+    s.at(tx_end + 4).read(reg.TOP, reg.SCRATCH)
+    s.read(0, reg.profile_register(1, reg.FREQ_LO), 4).read(0, reg.ACTIVE, n)
+    s.read(reg.ESTIMATOR, reg.EST_STATUS, 7).read(reg.ESTIMATOR, reg.FB_STATUS, 2)
+    s.read(1, reg.RING_STATUS).read(1, reg.SHADOW, 1)
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START]).idle(20)
+    s.read(reg.ESTIMATOR, reg.EST_STATUS)
+
+    # reset of clk_rx alone: the transmit side runs on
+    rx_alone = s.cursor + 20
+    write_profile(s.at(rx_alone), 2, 3, 0x0800_0000_0000, 0, 1, 0)
+    s.hop(2, s.cursor + 32, 3)
+    s.idle(60).read(2, reg.profile_register(3, reg.FREQ_HI))
+
+    # both resets together, then the first cycle after them
+    both = s.cursor + 20
+    both_end = s.reset(both, 32)
+    for c in range(both + 3, both_end + 4):
+        s.lines[c].check_in_ready_low = 1
+    s.hop(1, both_end + 4, 1)
+    s.at(both_end + 4).write(0, reg.SHADOW, [300]).write(0, reg.COMMIT, [1]).idle(24)
+    s.read(0, reg.ACTIVE).read(reg.ESTIMATOR, reg.EST_H_0).read(reg.TOP, reg.SCRATCH)
+    return finish(s, taps, {
+        "tests": "power-up reset, clk_tx reset alone at 32 cycles during an iteration and a packet, "
+                 "clk_rx reset alone, both together, and an access in the first cycle after each",
+        "tx_resets": f"0 32; {tx_reset} 32; {both} 32",
+        "rx_resets": f"{rx_alone} 4; {both} 4",
+        "rx_reset_note": "the testbench applies rst_rx_n itself for the given clk_rx cycles, "
+                         "starting at the given clk_tx edge, and checks the pass-through",
+    })
