@@ -301,18 +301,18 @@ def collision_case(taps):
     s.arm(100)
 
     # register reads that meet the capture write on the same word, the next word and the same bank
-    # (port time p is written at channel edge p + delay and a read samples the ring at e + 1)
+    # (port time p is written at channel edge p + delay and a read samples the ring at e + 2)
     delay = proposed["ring_write_delay"]
     edge = 300
     for offset in (0, -1, -2, -3, -4, -5):
-        address = edge + 1 - delay - 100 + offset
+        address = edge + 2 - delay - 100 + offset
         s.read(edge, reg.ring_register(address, 0))
         edge += 12
 
     # after the wrap the same reads meet words that are being overwritten
     edge = 1200
     for offset in (0, 1, -1, 4, 5, 2):
-        address = (edge + 1 - delay - 100 + offset) % 1024
+        address = (edge + 2 - delay - 100 + offset) % 1024
         s.read(edge, reg.ring_register(address, 1))
         edge += 12
     s.trigger(1400)
@@ -320,7 +320,7 @@ def collision_case(taps):
     return s, {"tests": "register ring reads that collide with capture writes on the same word, "
                         "the next word and the same bank, before and after the wrap",
                "depends": f"ring write at channel edge p+{delay} for port time p, and the register "
-                          "read sampling the ring at edge e+1 (e+2 on a bank collision)"}, True
+                          "read sampling the ring at edge e+2 (e+3 on a bank collision)"}, True
 
 
 @case("ch_workload")

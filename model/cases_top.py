@@ -5,7 +5,7 @@ from .feedback import FeedbackPath, feedback_words
 from .harness import run_top
 from .params import LATENCY
 from .scenario import TopScenario
-from .signals import Multitone, pack_complex
+from .signals import Multitone, pack_complex, random_words
 from .top import TopModel
 from .timing import NOMINAL
 
@@ -36,10 +36,11 @@ def write_coefficients(scenario, channel, values, commit=True):
     return scenario
 
 
-def estimator_setting(scenario, channel, word_offset, lane_shift, h_minus, h_zero, h_plus, step):
+def estimator_setting(scenario, channel, word_offset, lane_shift, h_minus, h_zero, h_plus,
+                      second_step, third_step):
     return scenario.write(reg.ESTIMATOR, reg.EST_CHANNEL,
                           [channel, word_offset | lane_shift << 16, signed12(h_minus),
-                           signed12(h_zero), signed12(h_plus), step])
+                           signed12(h_zero), signed12(h_plus), second_step | third_step << 4])
 
 
 def finish(scenario, taps, info, feedback=None, fixed_ring_delay=False):
@@ -57,7 +58,7 @@ def finish(scenario, taps, info, feedback=None, fixed_ring_delay=False):
     LAST_RUN["model"] = model
     info = dict(info)
     info.setdefault("latency_cycles", LATENCY)
-    iterations = getattr(model.estimator, "iterations", [])
+    iterations = model.estimator.iterations
     if iterations:
         info["lms_iteration_cycles"] = " ".join(str(it["cycles"]) for it in iterations)
         info["lms_iterations"] = "; ".join(
@@ -100,7 +101,7 @@ def workload(taps):
                     [30, -10, 5, -45, 12, -6][:n], [0, 0, 0, 0, 0, 0][:n]]
     for k in range(4):
         write_coefficients(s, k, start_values[k])
-    estimator_setting(s, 2, 17, 2, 261, 609, 0, 5)
+    estimator_setting(s, 2, 17, 2, 261, 609, 0, 5, 2)
     arm_edge = s.cursor
     s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
     armed = arm_edge + 1 + 16
@@ -250,7 +251,6 @@ def hops(taps):
 
 
 def random_feedback(seed):
-    from .signals import random_words
     words = random_words(seed)
     return lambda c: words(c) & 0xFFFF_FFFF_FFFF_FFFF
 
@@ -294,7 +294,7 @@ def ring(taps):
     s.trigger(armed - 8)
 
     # wrap with overrun, a short gap in the feedback valid, then freeze
-    s.feedback(armed + 700, armed + 703, None, valid=0)
+    s.feedback_gap(armed + 700, armed + 703)
     s.trigger(armed + 1200 - 8)
     s.at(armed + 1230)
     for k in range(4):
@@ -363,7 +363,7 @@ def iteration(taps):
     s.read(reg.ESTIMATOR, reg.EST_STATUS)
 
     # the smallest block: V = 6 words with word offset 3
-    estimator_setting(s, 1, 3, 1, 261, 609, 0, 5)
+    estimator_setting(s, 1, 3, 1, 261, 609, 0, 5, 2)
     arm = s.cursor
     s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
     armed = arm + 1 + 16
@@ -375,7 +375,7 @@ def iteration(taps):
 
     # the longest block, V = 1024 and word offset 0, with an arm, a start and a ring read
     # issued while it runs
-    estimator_setting(s, 1, 0, 0, 261, 609, 0, 6)
+    estimator_setting(s, 1, 0, 0, 261, 609, 0, 6, 3)
     arm = s.cursor
     s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
     armed = arm + 1 + 16
@@ -391,12 +391,14 @@ def iteration(taps):
     s.read(1, reg.SHADOW, n)
     s.write(1, reg.COMMIT, [1])
 
-    # the held arm restarted the rings; a second full block with inverted feedback (h_0 < 0)
-    estimator_setting(s, 1, 17, 2, -261, -609, 0, 6)
+    # the held arm restarted the rings; a block with inverted feedback (h_0 < 0), shortened
+    # to 400 valid words by a one-word gap in fb_valid
+    estimator_setting(s, 1, 17, 2, -261, -609, 0, 6, 3)
     second = start + 4 + iteration_cycles(1024, 0) + 1060
+    s.feedback_gap(second + 8 - 400, second + 8 - 399)
     s.trigger(second)
     s.at(second + 40).write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START])
-    s.at(second + 40 + 4 + iteration_cycles(1024, 17) + 20)
+    s.at(second + 40 + 4 + iteration_cycles(400, 17) + 20)
     s.read(reg.ESTIMATOR, reg.EST_STATUS).read(reg.ESTIMATOR, reg.FB_VALID_WORDS)
     s.read(1, reg.SHADOW, n)
 
@@ -415,9 +417,10 @@ def iteration(taps):
 
     return finish(s, taps, {
         "tests": "block-LMS iterations: empty block (error, one cycle), the smallest block "
-                 "(V = 6, word offset 3), the longest block (V = 1024, word offset 0) with an arm, "
-                 "a start, a commit of another channel and a ring read issued while it runs, and "
-                 "a full block with inverted feedback gain (h_0 < 0)",
+                 "(V = 6, word offset 3) with a feedback ring read waiting behind it, the longest "
+                 "block (V = 1024, word offset 0) with an arm, a start, a commit of another channel "
+                 "and a channel ring read issued while it runs, and a block of 400 gap-free words "
+                 "after a one-word fb_valid gap, with inverted feedback gain (h_0 < 0)",
         "feedback_path": "gain 0.85 (then -0.85 from the second capture on), delay 14 + 0.3 "
                          "samples, images a2 (0.004, 0.001) a3 (-0.012, 0.002)",
     }, feedback=(1, Switched(), first, cycles))
@@ -436,7 +439,7 @@ def packets(taps):
     s.at(first)
     s.read(reg.TOP, reg.TOP_ID, 2).read(reg.ESTIMATOR, reg.EST_ID, 11)
     s.write(reg.TOP, reg.SCRATCH, [0xA5A5_5A5A]).read(reg.TOP, reg.SCRATCH)
-    estimator_setting(s, 3, 0x3FF, 3, -1, -2048, 2047, 15)
+    estimator_setting(s, 3, 0x3FF, 3, -1, -2048, 2047, 15, 10)
     s.read(reg.ESTIMATOR, reg.EST_CHANNEL, 6)
 
     # invalid op codes are consumed alone, the next word is a header

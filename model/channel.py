@@ -6,7 +6,7 @@ from .corrector import coefficient, correct_word
 from .fixed import pack_lanes, to_unsigned
 from .mixer import mix_word
 from .nco import NcoLoop, Profile
-from .params import (CHANNEL_ID, COMMIT_DELAY, LATENCY, PLAIN_READ_DELAY,
+from .params import (CHANNEL_ID, COMMIT_REACH, LATENCY, PLAIN_READ_DELAY,
                      PROFILE_SETTLE)
 from .ring import CaptureRing
 from .timing import NOMINAL
@@ -71,6 +71,7 @@ class ChannelModel:
         self.status_reads = {}
         self.previous_x = [0, 0, 0, 0]
         self.dropped = set()
+        self.pending = {}
         self.clear_configuration()
 
     def clear_configuration(self):
@@ -104,7 +105,7 @@ class ChannelModel:
         return active
 
     def coefficients_for(self, port_time):
-        return self.active_at(port_time - COMMIT_DELAY)
+        return self.active_at(port_time + COMMIT_REACH)
 
     def settled_profile(self, index, port_time):
         for edge, position, _ in self.profile_log:
@@ -149,14 +150,9 @@ class ChannelModel:
             self.dropped.add(c)
         self.dropped.discard(c - LATENCY)
 
-        # corrector and requantizer
-        dac = correct_word(self.previous_x, x, self.coefficients_for(c), self.taps)
+        # the corrector waits for commits that still reach this word
+        self.pending[c] = (self.previous_x, x)
         self.previous_x = x
-        if c in self.unknown_words:
-            self.unknown_words.discard(c)
-            self.dac_out[c + LATENCY] = None
-        else:
-            self.dac_out[c + LATENCY] = pack_lanes(dac)
 
         # reference capture
         arm = bool(inputs.est_arm) and not in_reset
@@ -173,8 +169,20 @@ class ChannelModel:
             if inputs.reg_valid and not inputs.reg_write:
                 self.register_read(c, inputs.reg_addr)
 
+        self.correct(c - COMMIT_REACH)
         self.tick_ring(c)
         return outputs
+
+    def correct(self, port_time):
+        if port_time not in self.pending:
+            return
+        previous, x = self.pending.pop(port_time)
+        if port_time in self.unknown_words:
+            self.unknown_words.discard(port_time)
+            self.dac_out[port_time + LATENCY] = None
+            return
+        dac = correct_word(previous, x, self.coefficients_for(port_time), self.taps)
+        self.dac_out[port_time + LATENCY] = pack_lanes(dac)
 
     def apply_reset(self, c):
         if any(edge > c for edge in self.rsp_out) or any(edge > c for edge in self.rb_out):
@@ -187,6 +195,7 @@ class ChannelModel:
         for port_time in range(c - LATENCY + 1, c):
             if port_time not in self.dropped:
                 self.dac_out[port_time + LATENCY] = None
+                self.pending.pop(port_time, None)
         self.clear_configuration()
         self.nco.reset(Profile())
         self.ring.drop_in_flight()
@@ -203,8 +212,8 @@ class ChannelModel:
             if kind == "est":
                 self.schedule(self.rb_out, c + 2, word)
             else:
-                self.schedule(self.rsp_out, c + 3, (word >> (32 * half)) & 0xFFFF_FFFF)
-                self.ring_responses.add(c + 3)
+                self.schedule(self.rsp_out, c + 2, (word >> (32 * half)) & 0xFFFF_FFFF)
+                self.ring_responses.add(c + 2)
         if c in self.status_reads:
             self.status_reads.pop(c)
             self.schedule(self.rsp_out, c + 2, self.ring.status())
@@ -272,7 +281,7 @@ class ChannelModel:
             self.status_reads[c + 1] = True
         elif RING_BASE <= address < RING_BASE + 0x800:
             offset = address - RING_BASE
-            self.ring.request_register_read(c + 1, offset >> 1, ("reg", offset & 1))
+            self.ring.request_register_read(c + 2, offset >> 1, ("reg", offset & 1))
         else:
             self.schedule(self.rsp_out, c + PLAIN_READ_DELAY, self.register_value(c, address))
 

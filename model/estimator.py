@@ -1,4 +1,4 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 from .ambiguity import Ambiguous
 from .corrector import coefficient, cube, square
@@ -18,7 +18,8 @@ class Setting:
     h_minus: int = 0
     h_zero: int = 0x400
     h_plus: int = 0
-    step: int = 0
+    second_step: int = 0
+    third_step: int = 0
 
 
 def iteration_cycles(valid_words, word_offset):
@@ -45,9 +46,10 @@ def accumulate(reference, feedback, setting, taps):
 
 
 def update(active, sums, setting):
-    shift = 19 + setting.step
+    taps = len(active) // 2
     result = []
-    for value, total in zip(active, sums):
+    for index, (value, total) in enumerate(zip(active, sums)):
+        shift = 19 + (setting.second_step if index < taps else setting.third_step)
         delta = (total + (1 << (shift - 1))) >> shift
         result.append(saturate(value - delta if setting.h_zero >= 0 else value + delta, 12))
     return result
@@ -167,24 +169,24 @@ class EstimatorModel:
             if data & 1:
                 self.start(c)
             if data & 2:
-                if self.busy:
+                if self.busy and self.iteration["reads_left"]:
                     self.held_arm = True
                 else:
                     self.arm(c)
             if data & 4:
                 self.ring.request_clear(c + 1)
         elif address == 0x003:
-            self.setting = Setting(data & 3, s.word_offset, s.lane_shift, s.h_minus, s.h_zero, s.h_plus, s.step)
+            self.setting = replace(s, channel=data & 3)
         elif address == 0x004:
-            self.setting = Setting(s.channel, data & 0x3FF, (data >> 16) & 3, s.h_minus, s.h_zero, s.h_plus, s.step)
+            self.setting = replace(s, word_offset=data & 0x3FF, lane_shift=(data >> 16) & 3)
         elif address == 0x005:
-            self.setting = Setting(s.channel, s.word_offset, s.lane_shift, coefficient(data), s.h_zero, s.h_plus, s.step)
+            self.setting = replace(s, h_minus=coefficient(data))
         elif address == 0x006:
-            self.setting = Setting(s.channel, s.word_offset, s.lane_shift, s.h_minus, coefficient(data), s.h_plus, s.step)
+            self.setting = replace(s, h_zero=coefficient(data))
         elif address == 0x007:
-            self.setting = Setting(s.channel, s.word_offset, s.lane_shift, s.h_minus, s.h_zero, coefficient(data), s.step)
+            self.setting = replace(s, h_plus=coefficient(data))
         elif address == 0x008:
-            self.setting = Setting(s.channel, s.word_offset, s.lane_shift, s.h_minus, s.h_zero, s.h_plus, data & 0xF)
+            self.setting = replace(s, second_step=data & 0xF, third_step=(data >> 4) & 0xF)
         else:
             return
         self.history.append((c, address))
@@ -206,7 +208,7 @@ class EstimatorModel:
         if address == 0x007:
             return to_unsigned(s.h_plus, 32)
         if address == 0x008:
-            return s.step
+            return s.second_step | s.third_step << 4
         return 0
 
     def register_read(self, c, address):
@@ -227,11 +229,11 @@ class EstimatorModel:
         if self.busy:
             return
         ring = self.ring
-        if ring.incoming and any(arm or trigger for _, arm, trigger, _ in ring.incoming.values()):
-            raise Ambiguous(f"iteration started at {c} while an arm or trigger is in flight")
-        if ring.capturing():
-            raise Ambiguous(f"iteration started at {c} while the rings capture")
-        valid_words = ring.gapfree if ring.armed else 0
+        if self.trigger_ports or any(trigger for _, _, trigger, _ in ring.incoming.values()):
+            raise Ambiguous(f"iteration started at {c} while a trigger is in flight")
+        arming = self.arm_ports or any(arm for _, arm, _, _ in ring.incoming.values())
+        frozen = ring.armed and ring.frozen and not arming
+        valid_words = ring.gapfree if frozen else 0
         setting = self.setting
         cycles = iteration_cycles(valid_words, setting.word_offset)
         latency = self.timing.status_latency
@@ -274,7 +276,7 @@ class EstimatorModel:
             it["reads_left"] = False
             if self.held_arm:
                 self.held_arm = False
-                self.arm(c + 1)
+                self.arm(c)
 
         # shadow writes end exactly at the counted cycle
         first_write = it["end"] - self.ncoef + 1

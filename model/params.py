@@ -16,7 +16,8 @@ TOP_ID = 0x4450_4400
 
 # channel port timing
 PROFILE_SETTLE = 28
-COMMIT_DELAY = 12
+# a commit captured at edge e reaches every word with port time e - 8 or later
+COMMIT_REACH = 8
 EST_READ_DELAY = 3
 PLAIN_READ_DELAY = 3
 

@@ -7,7 +7,7 @@ class TopScenario:
     def __init__(self, cycles):
         self.lines = [TopStim(rst_tx_n=1) for _ in range(cycles)]
         self.cursor = 0
-        self.notes = []
+        self.gaps = set()
 
     def __len__(self):
         return len(self.lines)
@@ -30,10 +30,17 @@ class TopScenario:
         self.lines[edge].hop_strobe[channel] = 1
         self.lines[edge].hop_profile[channel] = profile
 
-    def feedback(self, start, stop, words, valid=1):
+    def feedback(self, start, stop, words):
         for c in range(start, min(stop, len(self.lines))):
-            self.lines[c].fb_valid = valid
+            valid = c not in self.gaps
+            self.lines[c].fb_valid = int(valid)
             self.lines[c].fb_data = words(c) if valid else 0
+
+    def feedback_gap(self, start, stop):
+        for c in range(start, stop):
+            self.gaps.add(c)
+            self.lines[c].fb_valid = 0
+            self.lines[c].fb_data = 0
 
     def trigger(self, edge):
         self.lines[edge].fb_trigger = 1

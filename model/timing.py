@@ -20,10 +20,10 @@ NOMINAL = Timing()
 
 VARIANTS = (
     NOMINAL,
-    Timing(ring_write_delay=5, feedback_write_delay=1, register_read_offset=-1,
+    Timing(feedback_write_delay=1, register_read_offset=-1,
            active_visibility=12, decoder_turnaround=24, status_latency=8,
            estimator_coefficient_start=1, estimator_ring_gap=10, estimator_write_order="down"),
-    Timing(ring_write_delay=12, feedback_write_delay=6, register_read_offset=1,
+    Timing(feedback_write_delay=6, register_read_offset=1,
            active_visibility=6, decoder_turnaround=3, status_latency=1,
            estimator_coefficient_start=6, estimator_ring_gap=4, estimator_write_order="up"),
 )

@@ -101,16 +101,22 @@ def test_corrector_largest_negative_sum():
 # estimator
 
 def test_estimator_update_saturates():
-    setting = Setting(step=0)
+    setting = Setting()
     assert update([2047, -2048], [-10 * 2**19, 10 * 2**19], setting) == [2047, -2048]
-    inverted = Setting(h_zero=-1024, step=0)
+    inverted = Setting(h_zero=-1024)
     assert update([2047, -2048], [10 * 2**19, -10 * 2**19], inverted) == [2047, -2048]
     assert update([0, 0], [10 * 2**19, -10 * 2**19], inverted) == [10, -10]
 
 
 def test_estimator_rounding():
-    setting = Setting(step=3)
-    assert update([0, 0, 0], [2**21, 2**21 - 1, -2**21], setting) == [-1, 0, 0]
+    setting = Setting(second_step=3, third_step=3)
+    assert update([0, 0], [2**21, 2**21 - 1], setting) == [-1, 0]
+    assert update([0, 0], [-2**21, -2**21 - 1], setting) == [0, 1]
+
+
+def test_estimator_step_per_order():
+    setting = Setting(second_step=2, third_step=3)
+    assert update([0] * 6, [2**22] * 6, setting) == [-2, -2, -2, -1, -1, -1]
 
 
 def test_iteration_cycles():
@@ -170,5 +176,5 @@ def test_latency_and_commit_timing():
     assert unpack_lanes(outputs[34].dac)[0] == (20000 * 32767 + 2**14) >> 15
     assert outputs[35].dac == impulse
     plain = (30000 * 32767 + 2**14) >> 15
-    assert unpack_lanes(outputs[40 + 11 + 14].dac)[0] == plain
-    assert unpack_lanes(outputs[40 + 12 + 14].dac)[0] > plain
+    assert unpack_lanes(outputs[40 - 9 + 14].dac)[0] == plain
+    assert unpack_lanes(outputs[40 - 8 + 14].dac)[0] > plain
