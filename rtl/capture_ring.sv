@@ -190,9 +190,9 @@ module capture_ring (
   assign reg_read_valid = reg_served;
 
   // the estimator reads only frozen rings, so a retry never meets a second capture write
-  assert property (@(posedge clk) disable iff (rst) !(retry_valid && conflict && est_read));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(retry_valid && conflict && est_read));
 
   // the register decoder keeps at most one read outstanding
-  assert property (@(posedge clk) disable iff (rst) !(reg_read && pending_valid && !(grant && !select_est)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(reg_read && pending_valid && !(grant && !select_est)));
 
 endmodule

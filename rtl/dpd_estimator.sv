@@ -53,7 +53,7 @@ module dpd_estimator
   logic [11:0] h_m1;
   logic [11:0] h_0;
   logic [11:0] h_p1;
-  logic [3:0]  step;
+  logic [7:0]  step;
 
   logic        busy;
   logic        done;
@@ -91,7 +91,7 @@ module dpd_estimator
   logic [11:0] iteration_h_m1;
   logic [11:0] iteration_h_0;
   logic [11:0] iteration_h_p1;
-  logic [3:0]  iteration_step;
+  logic [7:0]  iteration_step;
   logic        update_valid;
   logic [COEF_INDEX_WIDTH-1:0] update_result_index;
   logic [COEF_WIDTH-1:0] update_result;
@@ -283,6 +283,6 @@ module dpd_estimator
   assign scan_out = '0;
 
   // the feedback ring is frozen during an iteration, so its reads keep their fixed latency
-  assert property (@(posedge clk_tx) disable iff (rst) fb_read |=> fb_read_valid);
+  assert property (@(posedge clk_tx) disable iff (rst !== 1'b0) fb_read |=> fb_read_valid);
 
 endmodule

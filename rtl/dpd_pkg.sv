@@ -6,11 +6,6 @@ package dpd_pkg;
   localparam int COEF_WIDTH = 12;
   localparam int COEF_INDEX_WIDTH = 3;
 
-  // capture ring
-  localparam int RING_WORDS = 1024;
-  localparam int RING_ADDR_WIDTH = 10;
-  localparam int RING_COUNT_WIDTH = 11;
-
   // estimator to channel operations
   localparam logic [1:0] EST_OP_SHADOW_WRITE = 2'd0;
   localparam logic [1:0] EST_OP_COEF_READ = 2'd1;

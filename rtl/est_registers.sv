@@ -20,7 +20,7 @@ module est_registers
   output logic [11:0] h_m1,
   output logic [11:0] h_0,
   output logic [11:0] h_p1,
-  output logic [3:0]  step,
+  output logic [7:0]  step,
 
   input  logic        busy,
   input  logic        done,
@@ -98,7 +98,7 @@ module est_registers
         16'h0005: h_m1 <= request_data[11:0];
         16'h0006: h_0 <= request_data[11:0];
         16'h0007: h_p1 <= request_data[11:0];
-        16'h0008: step <= request_data[3:0];
+        16'h0008: step <= request_data[7:0];
         default: ;
       endcase
     end
@@ -114,7 +114,7 @@ module est_registers
       16'h0005: read_value = {{20{h_m1[11]}}, h_m1};
       16'h0006: read_value = {{20{h_0[11]}}, h_0};
       16'h0007: read_value = {{20{h_p1[11]}}, h_p1};
-      16'h0008: read_value = {28'd0, step};
+      16'h0008: read_value = {24'd0, step};
       16'h0009: read_value = {6'd0, ring_write_pointer, 1'b0, ring_count, 1'b0, ring_overrun, ring_frozen, ring_armed};
       16'h000a: read_value = {21'd0, valid_words};
       default: read_value = '0;

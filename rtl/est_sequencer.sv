@@ -15,7 +15,7 @@ module est_sequencer
   input  logic [11:0]                  h_m1,
   input  logic [11:0]                  h_0,
   input  logic [11:0]                  h_p1,
-  input  logic [3:0]                   step,
+  input  logic [7:0]                   step,
 
   output logic                         busy,
   output logic                         done,
@@ -38,7 +38,7 @@ module est_sequencer
   output logic [11:0]                  iteration_h_m1,
   output logic [11:0]                  iteration_h_0,
   output logic [11:0]                  iteration_h_p1,
-  output logic [3:0]                   iteration_step,
+  output logic [7:0]                   iteration_step,
 
   input  logic                         update_valid,
   input  logic [COEF_INDEX_WIDTH-1:0]  update_result_index,

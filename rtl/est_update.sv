@@ -10,7 +10,7 @@ module est_update
 
   input  logic                              update_request,
   input  logic [COEF_INDEX_WIDTH-1:0]       update_index,
-  input  logic [3:0]                        step,
+  input  logic [7:0]                        step,
   input  logic                              negate,
   input  logic [NCOEF-1:0][47:0]            accumulator,
 
@@ -27,6 +27,8 @@ module est_update
   logic signed [COEF_WIDTH-1:0]     coefficient1;
   logic [47:0]                      selected_sum;
   logic [COEF_WIDTH-1:0]            selected_coefficient;
+  logic [3:0]                       selected_step;
+  logic [3:0]                       step1;
 
   logic                             valid2;
   logic [COEF_INDEX_WIDTH-1:0]      index2;
@@ -46,6 +48,9 @@ module est_update
     end
   end
 
+  // second-order coefficients take step [3:0], third-order ones step [7:4]
+  assign selected_step = (update_index < COEF_INDEX_WIDTH'(TAPS)) ? step[3:0] : step[7:4];
+
   always_comb begin
     selected_sum = '0;
     selected_coefficient = '0;
@@ -57,7 +62,7 @@ module est_update
     end
   end
 
-  // stage 1: add half of the step, 2^(18 + step)
+  // stage 1: add half of the step, 2^(18 + step of the order)
   always_ff @(posedge clk) begin
     if (rst) begin
       valid1 <= 1'b0;
@@ -70,11 +75,13 @@ module est_update
 
   always_ff @(posedge clk) begin
     if (update_request) begin
-      rounded1 <= $signed({selected_sum[47], selected_sum}) + (49'sd1 <<< (18 + int'(step)));
+      rounded1 <= $signed({selected_sum[47], selected_sum}) + (49'sd1 <<< (18 + int'(selected_step)));
       coefficient1 <= selected_coefficient;
+      step1 <= selected_step;
     end else begin
       rounded1 <= '0;
       coefficient1 <= '0;
+      step1 <= '0;
     end
   end
 
@@ -90,7 +97,7 @@ module est_update
   end
 
   always_ff @(posedge clk) begin
-    delta2 <= 30'(rounded1 >>> (19 + int'(step)));
+    delta2 <= 30'(rounded1 >>> (19 + int'(step1)));
     coefficient2 <= coefficient1;
   end
 
