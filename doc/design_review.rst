@@ -1,0 +1,218 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time from the
+requirements and the plan alone, by working concrete cases through it. Every
+fault below was shown with its failing case, and every fix is part of the
+specification. The last column names the testbench run or the check that
+shows the fault is gone.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one scan_in and scan_out pair, the top's 1,026 or so clk_rx flops
+       and its clk_tx flops cannot share a chain, so full scan is impossible,
+       and the partition pins could not grow at the later revision.
+     - high
+     - scan buses at every level: 8 chains in each partition, 46 at the top,
+       clk_rx flops on chains of their own, partition chains straight to top
+       pins, ports declared in the RTL
+     - scan shift simulation through every chain at every level, sign-off
+       crossing and structure checks
+   * - R2
+     - A clock gate blocks the synchronous reset. With rst_tx_n held for 16
+       cycles and no register write, gated coefficient registers stay unknown
+       and so does the first DAC word. A ring gated while frozen returns 1,024
+       copies of one stale word to the estimator.
+     - high
+     - every gate enable ORed with its domain's reset, SRAM clock pins and
+       ring read side never gated, the reset's minimum length counts the gate
+       latch
+     - four-state runs of both testbenches, top_resets, reset_values,
+       top_iteration
+   * - R3
+     - Testing dpd_channel where it stands would make its gate-level and
+       power runs simulate four netlist copies, about 240,000 cells, more than
+       one level fits.
+     - high
+     - a one-instance channel bench driven by the reference model's channel
+       cases
+     - the channel runs, dpd_channel sign-off (netlist and power)
+   * - R4
+     - NCO state not reset. After reset without a hop the phase is unknown,
+       and a remainder that starts above the modulus (0xFFFF_FFF0 with a
+       modulus of 1,000) carries every cycle for about 4.3 million cycles. A
+       register write that lowers the running profile's modulus does the
+       same.
+     - medium
+     - phase, remainder, profile select and running terms reset, only a hop
+       or reset loads the loop, x forced to 0 while invalid
+     - reset_values, top_hops, ch_nco
+   * - R5
+     - With banks in 256-word blocks, a read of word 305 at write pointer 300
+       waits 212 cycles and the word is overwritten meanwhile. Overrun as
+       first defined was set by every capture.
+     - medium
+     - banks interleaved on address bits [1:0], so a collision costs one
+       cycle, a read that meets its own word's write returns the new word,
+       overrun set by a write that finds the ring full
+     - top_ring, top_overrun, ch_ring, ch_collision
+   * - R6
+     - A 64-word register read of a ring during an iteration stretches it to
+       about 1,128 cycles. A re-arm lets capture writes preempt every read and
+       the iteration never ends, and the fixed-latency read stream cannot
+       stall.
+     - medium
+     - rings frozen through an iteration, arm held until the last estimator
+       read, register reads of those rings wait with a stated longest wait
+     - top_iteration, FIGURE lms_iteration_cycles of top_workload at most
+       1,100
+   * - R7
+     - I = 32,767, Q = -32,768 at 45 degrees gives 46,340, which wraps to
+       -19,196 in 16 bits and corrupts the DAC word, the reference ring and two
+       samples of memory taps.
+     - medium
+     - mixer output saturated to 16 bits, guard bits in the corrector sum
+       before the requantizer saturates
+     - top_corners, ch_datapath
+   * - R8
+     - The error e = fb - x has no gain or delay term. A feedback gain of 0.9
+       drives the cubic coefficient to add about -22 dBc of distortion, far
+       above the images it should cancel (about -65 dBc).
+     - medium
+     - programmed 3-tap real alignment filter on x in the error path, in the
+       model and in the estimator's size
+     - the reference model's convergence study (specification, Convergence),
+       top_workload, top_iteration
+   * - R9
+     - The IR split leaves a partition's sideways M6 drop unmeasured. With a
+       partition fed along whole M6 straps and the top along whole M7 straps
+       at 44 um, the M6 segment alone drops about 1.1%, 2.5% in total, while
+       both checks pass.
+     - medium
+     - top M7 straps at 15 um pitch or less, partition runs fed at the M7
+       crossings
+     - sign-off IR at each level with those feed points, sum of the levels'
+       drops
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - Rings armed one by one let the estimator pair unrelated samples. A
+       channel ring armed at cycle 0 and the feedback ring at cycle 20, with a
+       trigger at cycle 10, freezes only one of them. A trigger that comes
+       before the rings are full makes the estimator read SRAM words left from
+       an earlier capture.
+     - high
+     - one arm command in the estimator, forwarded to every channel's ring
+       with the same port-time alignment as the trigger and held during an
+       iteration, and a block limited to words captured since the arm
+     - top_ring (re-arm against a trigger), top_iteration (arm during an
+       iteration, smallest block)
+   * - R11
+     - A single cycle with fb_valid low stores four zeros in the feedback
+       ring. Their error is full scale and outweighs the true error of the
+       whole block, so the update is corrupted.
+     - high
+     - both rings written every armed cycle, the estimator counts the words
+       written with fb_valid high since the last gap, freezes that count with
+       the ring, and the block uses only those newest words
+     - top_iteration
+   * - R12
+     - With two guard bits the corrector sum wraps. At TAPS = 3, all six
+       coefficients at 2047/2048 and x = 32,767, the sum is about 229,260 and
+       overflows 18 bits.
+     - medium
+     - coefficient scale stated as 2^-11 (range -1 to 2047/2048) for the
+       corrector, the estimator and the registers, and three guard bits (a
+       19-bit sum)
+     - top_corners (coefficients at their limits), ch_datapath (guard bits)
+   * - R13
+     - The LMS update diverges when the feedback path inverts (h = -1), and a
+       filter centred on its middle tap index pairs tap m with sample m+1.
+     - high
+     - filter taps defined at -1, 0 and +1 samples around the basis sample,
+       update sign reversed when the middle tap is negative
+     - the reference model's convergence study (cases 4 and 5),
+       top_iteration (inverted feedback gain)
+   * - R14
+     - When the channel pitch is not a whole multiple of the M7 supply pitch,
+       the four channel instances get supply feed points at different places
+       and their IR results differ.
+     - medium
+     - channel pitch a whole multiple of the M7 supply pitch
+     - make check-floorplan (column pitch over strap pitch at alphecca_dpd)
+   * - R15
+     - The drop along the top's M7 straps is counted in no level's budget when
+       the top is fed along whole straps.
+     - medium
+     - the top's IR run fed only at stated crossings with the chip's supply
+       layer, with the partitions' currents included, and the largest
+       crossing pitch given to the chip team
+     - sign-off IR of alphecca_dpd, integration notes
+
+Convergence study
+-----------------
+
+The reference model's convergence study, run as the fix of R8, showed one more
+fault of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - One step exponent serves both orders. The cubic basis is about ten
+       times smaller than the square, so at the step where the second-order
+       loop is stable the third-order coefficients move about four times more
+       slowly. With one step exponent of 5 the images reach -54.5 dBc after
+       three blocks, against -62.5 dBc with exponents of 5 and 2.
+     - medium
+     - EST_STEP holds a second-order step in bits [3:0] and a third-order step
+       in bits [7:4]
+     - the reference model's convergence study, top_iteration
+
+Checked and found inside their limits
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - Figure found
+     - Limit
+   * - LMS iteration, longest block
+     - about 1,060 to 1,070 cycles
+     - 1,100 cycles
+   * - NCO loop
+     - about 500 ps
+     - 709 ps
+   * - pass-through wire between the stages
+     - about 50 to 120 ps
+     - 833 ps
