@@ -29,8 +29,8 @@ module dpd_channel
 );
 
   // reset and test controls
-  // The loop takes a reset register of its own, because the shared one fans out to every
-  // control register of the channel and would arrive late at the phase accumulator.
+  // the loop takes a reset register of its own, because the shared one fans out to every
+  // control register of the channel and would arrive late at the phase accumulator
   logic rst;
   logic loop_rst;
   logic test_enable;
@@ -153,8 +153,8 @@ module dpd_channel
   );
 
   // coefficients
-  logic [TAPS-1:0][COEF_WIDTH-1:0] square_coefficient;
-  logic [TAPS-1:0][COEF_WIDTH-1:0] cube_coefficient;
+  logic [3:0][TAPS-1:0][COEF_WIDTH-1:0] square_coefficient;
+  logic [3:0][TAPS-1:0][COEF_WIDTH-1:0] cube_coefficient;
 
   coefficient_bank u_coefficients (
     .clk(clk_tx),
@@ -289,7 +289,9 @@ module dpd_channel
   end
 
   // corrector and requantizer
-  logic [3:0][30:0] total;
+  logic [3:0][30:0] square_part;
+  logic [3:0][30:0] cube_part;
+  logic [3:0][15:0] final_sample;
 
   corrector u_corrector (
     .clk(clk_tx),
@@ -298,12 +300,16 @@ module dpd_channel
     .sample(corrector_sample),
     .square_coefficient(square_coefficient),
     .cube_coefficient(cube_coefficient),
-    .total(total)
+    .square_part(square_part),
+    .cube_part(cube_part),
+    .delayed_sample(final_sample)
   );
 
   requantizer u_requantizer (
     .clk(clk_tx),
-    .total(total),
+    .square_part(square_part),
+    .cube_part(cube_part),
+    .sample(final_sample),
     .dac_data(dac_data)
   );
 

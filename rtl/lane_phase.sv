@@ -8,10 +8,10 @@ module lane_phase (
 );
 
   logic signed [33:0] wrap_test [3];
-  logic [2:0]       wrap;
-  logic [2:0][47:0] plain;
-  logic [2:0][47:0] carried;
-  logic [3:0][15:0] angle_next;
+  logic [2:0]         wrap;
+  logic [2:0][47:0]   plain;
+  logic [2:0][47:0]   carried;
+  logic [3:0][15:0]   angle_next;
 
   assign angle_next[0] = phase[47:32];
 

@@ -16,8 +16,8 @@ module mixer (
   assign in_phase = 17'($signed(sample[15:0]));
   assign quadrature = 17'($signed(sample[31:16]));
 
-  // The signs of sine and cosine move onto I and Q, so y = I cos - Q sin becomes a sum of
-  // two products of a signed sample and an unsigned magnitude.
+  // the signs of sine and cosine move onto I and Q, so y = I cos - Q sin becomes a sum of
+  // two products of a signed sample and an unsigned magnitude
   logic signed [16:0] cosine_operand;
   logic signed [16:0] sine_operand;
   logic [1:0]         valid_delay;
@@ -35,49 +35,17 @@ module mixer (
     end
   end
 
-  // both products and the rounding constant in one carry-save tree
-  logic [15:0][33:0] cosine_rows;
-  logic [15:0][33:0] sine_rows;
-  logic [33:0]       tree_sum;
-  logic [33:0]       tree_carry;
-
-  product_rows #(
-    .MULTIPLICAND_WIDTH(17),
-    .MULTIPLIER_WIDTH(15),
-    .MULTIPLIER_SIGNED(1'b0),
-    .WIDTH(34)
-  ) u_cosine_rows (
-    .multiplicand(cosine_operand),
-    .multiplier(cosine_magnitude),
-    .rows(cosine_rows)
-  );
-
-  product_rows #(
-    .MULTIPLICAND_WIDTH(17),
-    .MULTIPLIER_WIDTH(15),
-    .MULTIPLIER_SIGNED(1'b0),
-    .WIDTH(34)
-  ) u_sine_rows (
-    .multiplicand(sine_operand),
-    .multiplier(sine_magnitude),
-    .rows(sine_rows)
-  );
-
-  carry_save_sum #(
-    .ROWS(33),
-    .WIDTH(34)
-  ) u_tree (
-    .rows({cosine_rows, sine_rows, 34'd16384}),
-    .sum(tree_sum),
-    .carry(tree_carry)
-  );
-
-  logic [33:0] product_sum;
-  logic [33:0] product_carry;
+  // products split on the low byte of each magnitude
+  logic signed [24:0] cosine_low;
+  logic signed [23:0] cosine_high;
+  logic signed [24:0] sine_low;
+  logic signed [23:0] sine_high;
 
   always_ff @(posedge clk) begin
-    product_sum <= tree_sum;
-    product_carry <= tree_carry;
+    cosine_low <= 25'(cosine_operand * $signed({1'b0, cosine_magnitude[7:0]}));
+    cosine_high <= 24'(cosine_operand * $signed({1'b0, cosine_magnitude[14:8]}));
+    sine_low <= 25'(sine_operand * $signed({1'b0, sine_magnitude[7:0]}));
+    sine_high <= 24'(sine_operand * $signed({1'b0, sine_magnitude[14:8]}));
   end
 
   // rounding and symmetric saturation
@@ -85,7 +53,7 @@ module mixer (
   logic signed [18:0] rounded;
   logic signed [15:0] limited;
 
-  assign product = product_sum + product_carry;
+  assign product = ((34'(cosine_high) + 34'(sine_high)) <<< 8) + 34'(cosine_low) + 34'(sine_low) + 34'sd16384;
   assign rounded = 19'(product >>> 15);
   assign limited = (rounded > 19'sd32767) ? 16'sd32767 : (rounded < -19'sd32767) ? -16'sd32767 : 16'(rounded);
 

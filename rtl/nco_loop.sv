@@ -17,8 +17,8 @@ module nco_loop (
   logic [32:0] word_difference;
 
   // remainder add and modulus compare
-  logic [31:0] remainder_plain;
-  logic [31:0] remainder_wrapped;
+  logic [31:0]        remainder_plain;
+  logic [31:0]        remainder_wrapped;
   logic signed [33:0] wrap_test;
   logic               wrap;
 

@@ -6,89 +6,43 @@ module power_terms (
   output logic signed [15:0] delayed
 );
 
-  // square in carry-save form, then its carry-propagate add
-  logic [16:0][31:0] square_rows;
-  logic [31:0]       square_tree_sum;
-  logic [31:0]       square_tree_carry;
-
-  product_rows #(
-    .MULTIPLICAND_WIDTH(16),
-    .MULTIPLIER_WIDTH(16),
-    .MULTIPLIER_SIGNED(1'b1),
-    .WIDTH(32)
-  ) u_square_rows (
-    .multiplicand(mixed),
-    .multiplier(mixed),
-    .rows(square_rows)
-  );
-
-  carry_save_sum #(
-    .ROWS(18),
-    .WIDTH(32)
-  ) u_square_tree (
-    .rows({square_rows, 32'd16384}),
-    .sum(square_tree_sum),
-    .carry(square_tree_carry)
-  );
-
-  logic [31:0]        square_sum;
-  logic [31:0]        square_carry;
+  // square, split on the low byte
+  logic signed [23:0] square_low;
+  logic signed [23:0] square_high;
   logic signed [15:0] square_sample;
 
   always_ff @(posedge clk) begin
-    square_sum <= square_tree_sum;
-    square_carry <= square_tree_carry;
+    square_low <= 24'(mixed * $signed({1'b0, mixed[7:0]}));
+    square_high <= 24'(mixed * $signed(mixed[15:8]));
     square_sample <= mixed;
   end
 
-  logic [31:0] square_total;
+  logic signed [32:0] square_sum;
+  logic signed [15:0] cube_sample;
 
-  assign square_total = square_sum + square_carry;
+  assign square_sum = (33'(square_high) <<< 8) + 33'(square_low) + 33'sd16384;
 
   always_ff @(posedge clk) begin
-    square <= 15'(square_total >> 15);
-    delayed <= square_sample;
+    square <= 15'(square_sum >>> 15);
+    cube_sample <= square_sample;
   end
 
-  // cube in carry-save form
-  logic [15:0][31:0] cube_rows;
-  logic [31:0]       cube_tree_sum;
-  logic [31:0]       cube_tree_carry;
-
-  product_rows #(
-    .MULTIPLICAND_WIDTH(16),
-    .MULTIPLIER_WIDTH(15),
-    .MULTIPLIER_SIGNED(1'b0),
-    .WIDTH(32)
-  ) u_cube_rows (
-    .multiplicand(delayed),
-    .multiplier(square),
-    .rows(cube_rows)
-  );
-
-  carry_save_sum #(
-    .ROWS(17),
-    .WIDTH(32)
-  ) u_cube_tree (
-    .rows({cube_rows, 32'd16384}),
-    .sum(cube_tree_sum),
-    .carry(cube_tree_carry)
-  );
-
-  logic [31:0] cube_sum;
-  logic [31:0] cube_carry;
+  // cube, split on the low byte of x
+  logic signed [23:0] cube_low;
+  logic signed [23:0] cube_high;
 
   always_ff @(posedge clk) begin
-    cube_sum <= cube_tree_sum;
-    cube_carry <= cube_tree_carry;
+    cube_low <= 24'($signed({1'b0, square}) * $signed({1'b0, cube_sample[7:0]}));
+    cube_high <= 24'($signed({1'b0, square}) * $signed(cube_sample[15:8]));
+    delayed <= cube_sample;
   end
 
-  logic signed [31:0] cube_total;
+  logic signed [32:0] cube_sum;
 
-  assign cube_total = cube_sum + cube_carry;
+  assign cube_sum = (33'(cube_high) <<< 8) + 33'(cube_low) + 33'sd16384;
 
   always_ff @(posedge clk) begin
-    cube <= 16'(cube_total >>> 15);
+    cube <= 16'(cube_sum >>> 15);
   end
 
 endmodule

@@ -269,9 +269,9 @@ module sine_cosine (
     endcase
   endfunction
 
-  // A point 16384 - u of the quarter wave is read as entry 255 - j with fraction 64 - f, which
-  // gives the same interpolation as entry j' = (16384 - u) >> 6 and keeps every table address a
-  // plain register output.
+  // a point 16384 - u of the quarter wave is read as entry 255 - j with fraction 64 - f, which
+  // gives the same interpolation as entry (16384 - u) >> 6 and keeps every table address a
+  // plain register output
   logic [1:0]  quadrant;
   logic [7:0]  index;
   logic [6:0]  forward_fraction;

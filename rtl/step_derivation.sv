@@ -12,7 +12,7 @@ module step_derivation (
 );
 
   logic [1:0]  multiple;
-  logic [2:0]  phase;
+  logic [2:0]  position;
   logic [33:0] multiple_remainder;
   logic [47:0] multiple_frequency;
   logic [33:0] trial;
@@ -23,7 +23,7 @@ module step_derivation (
   logic [34:0] reduced;
   logic        fits;
 
-  assign minuend = (phase == 3'd4) ? {3'b000, trial[31:0]} : {1'b0, trial};
+  assign minuend = (position == 3'd4) ? {3'b000, trial[31:0]} : {1'b0, trial};
   assign reduced = minuend - {3'b000, modulus};
   assign fits = !reduced[34];
 
@@ -32,7 +32,7 @@ module step_derivation (
   logic [47:0] frequency_sum;
   logic [33:0] remainder_sum;
 
-  assign addend = (phase == 3'd0) ? frequency : {46'd0, quotient};
+  assign addend = (position == 3'd0) ? frequency : {46'd0, quotient};
   assign frequency_sum = multiple_frequency + addend;
   assign remainder_sum = multiple_remainder + {2'b00, remainder_step};
 
@@ -41,18 +41,18 @@ module step_derivation (
     if (rst) begin
       busy <= 1'b0;
       multiple <= '0;
-      phase <= '0;
+      position <= '0;
     end else if (restart) begin
       busy <= 1'b1;
       multiple <= '0;
-      phase <= '0;
+      position <= '0;
     end else if (busy) begin
-      if (phase == 3'd4) begin
-        phase <= '0;
+      if (position == 3'd4) begin
+        position <= '0;
         multiple <= multiple + 2'd1;
         busy <= (multiple != 2'd3);
       end else begin
-        phase <= phase + 3'd1;
+        position <= position + 3'd1;
       end
     end
   end
@@ -65,12 +65,12 @@ module step_derivation (
       trial <= '0;
       quotient <= '0;
     end else if (busy) begin
-      if (phase == 3'd0) begin
+      if (position == 3'd0) begin
         multiple_remainder <= remainder_sum;
         multiple_frequency <= frequency_sum;
         trial <= remainder_sum;
         quotient <= '0;
-      end else if (phase != 3'd4 && fits) begin
+      end else if (position != 3'd4 && fits) begin
         trial <= reduced[33:0];
         quotient <= quotient + 2'd1;
       end
@@ -83,7 +83,7 @@ module step_derivation (
       step <= '0;
       word_remainder_step <= '0;
       difference <= '1;
-    end else if (busy && phase == 3'd4) begin
+    end else if (busy && position == 3'd4) begin
       step[multiple] <= frequency_sum;
       difference[multiple] <= reduced[32:0];
       if (multiple == 2'd3) begin

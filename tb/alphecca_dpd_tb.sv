@@ -1,9 +1,9 @@
 module alphecca_dpd_tb;
 
-  import dpd_bench_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import dpd_bench_pkg::*;
 
   localparam int MAX_LINES = 65536;
   localparam int MAX_RESPONSES = 32768;
@@ -114,30 +114,33 @@ module alphecca_dpd_tb;
   logic [EXPECT_BITS-1:0] expect_line [MAX_LINES];
   logic [35:0]            response [MAX_RESPONSES];
   bit                     must_accept [MAX_LINES];
+  int                     responses_due [MAX_LINES];
   bit                     rx_reset_at [MAX_LINES];
   int                     rx_reset_cycles [MAX_LINES];
   string info [string];
   string test_name;
-  int line_count;
-  int response_count;
-  bit queued;
-  bit backpressure;
-  bit figures;
-  logic [63:0] ready_state;
-  real tx_period_ns;
-  real rx_period_ns;
+  int line_count = 0;
+  int response_count = 0;
+  bit queued = 1'b0;
+  bit backpressure = 1'b0;
+  bit figures = 1'b0;
+  logic [63:0] ready_state = 64'd1;
+  bit ready_level = 1'b1;
+  int ready_left = 0;
+  real tx_period_ns = 0.709;
+  real rx_period_ns = 0.833;
 
   // run state
   int errors = 0;
-  int edge_index;
+  int edge_index = 0;
   int lines_checked = 0;
   int lines_skipped = 0;
   int responses_seen = 0;
-  logic [STIM_BITS-1:0] idle_line;
+  logic [STIM_BITS-1:0] idle_line = '0;
   logic [31:0] cfg_queue [$];
-  logic [31:0] offered_data;
-  bit offered;
-  bit ready_low_check;
+  logic [31:0] offered_data = '0;
+  bit offered = 1'b0;
+  bit ready_low_check = 1'b0;
 
   // reset tracking, edges sampled at clk_tx
   int low_run = 0;
@@ -149,7 +152,10 @@ module alphecca_dpd_tb;
 
   // response stream
   bit stalled_before = 1'b0;
-  logic [31:0] stalled_word;
+  int stalled_edges = 0;
+  int refused_edges = 0;
+  int deepest_queue = 0;
+  logic [31:0] stalled_word = '0;
 
   // packet labels for messages and figures
   typedef struct {
@@ -159,7 +165,7 @@ module alphecca_dpd_tb;
   } label_t;
   label_t labels [$];
   int parse_left = 0;
-  logic [31:0] parse_header;
+  logic [31:0] parse_header = '0;
   logic [31:0] est_status = '0;
   int est_status_reads = 0;
   int finished_cycles [$];
@@ -277,7 +283,7 @@ module alphecca_dpd_tb;
   endfunction
 
   // directed run: reset values, identification, first-cycle access, four-state outputs
-  int cursor;
+  int cursor = 0;
 
   function automatic void send_word(logic [31:0] word);
     stim[cursor][628] = 1'b1;
@@ -308,20 +314,30 @@ module alphecca_dpd_tb;
       stim[line][631] = 1'b0;
   endfunction
 
+  // a directed reset must find every earlier packet answered
+  function automatic void mark_responses_due(int line);
+    responses_due[line] = response_count;
+  endfunction
+
+  // every channel's identification, ring state, profile 0 and coefficients, and the whole map of the outer two
   function automatic void read_reset_values();
     logic [31:0] channel_id;
+    int profiles;
     channel_id = 32'h4450_4100 + 32'(dpd_pkg::TAPS);
     for (int target = 0; target < 4; target++) begin
+      profiles = (target == 0 || target == 3) ? 4 : 1;
       read_packet(target, 16'h000, 2);
       expect_word(channel_id);
       expect_word(32'h0);
-      read_packet(target, 16'h020, 16);
-      for (int index = 0; index < 16; index++)
+      read_packet(target, 16'h020, 8);
+      for (int index = 0; index < 8; index++)
         expect_word(32'h0);
-      read_packet(target, 16'h030, 16);
-      for (int index = 0; index < 16; index++)
-        expect_word(32'h0);
-      for (int profile = 0; profile < 4; profile++) begin
+      if (profiles == 4) begin
+        read_packet(target, 16'h030, 8);
+        for (int index = 0; index < 8; index++)
+          expect_word(32'h0);
+      end
+      for (int profile = 0; profile < profiles; profile++) begin
         read_packet(target, 16'h100 + 16 * profile, 7);
         for (int field = 0; field < 7; field++)
           expect_word(field == 3 ? 32'h1 : 32'h0);
@@ -348,7 +364,7 @@ module alphecca_dpd_tb;
 
     random_state = seed_state(11);
     queued = 1'b1;
-    line_count = 2200;
+    line_count = 3200;
     response_count = 0;
     idle_line = '0;
     idle_line[631] = 1'b1;
@@ -376,10 +392,10 @@ module alphecca_dpd_tb;
 
     // resets: together from the start, tx alone, rx alone, together again
     tx_reset_lines(0);
-    tx_reset_lines(1100);
-    rx_reset_at[1500] = 1'b1;
-    tx_reset_lines(1800);
-    rx_reset_at[1800] = 1'b1;
+    tx_reset_lines(2100);
+    rx_reset_at[2500] = 1'b1;
+    tx_reset_lines(2800);
+    rx_reset_at[2800] = 1'b1;
 
     // first cycle after the first reset
     for (int channel = 0; channel < 4; channel++) begin
@@ -452,11 +468,13 @@ module alphecca_dpd_tb;
     read_packet(5, 16'h002, 1);
     expect_word(32'h0);
 
+    mark_responses_due(2100);
+
     // after the tx reset alone
     for (int channel = 0; channel < 4; channel++)
-      stim[1136][132*channel + 131] = 1'b1;
-    cursor = 1136;
-    must_accept[1136] = 1'b1;
+      stim[2136][132*channel + 131] = 1'b1;
+    cursor = 2136;
+    must_accept[2136] = 1'b1;
     read_packet(5, 16'h001, 1);
     expect_word(32'h0);
     read_packet(0, 16'h100, 7);
@@ -471,16 +489,18 @@ module alphecca_dpd_tb;
     expect_word(32'h0);
 
     // register traffic across the rx reset alone
-    cursor = 1490;
+    cursor = 2490;
     write_packet(5, 16'h001, 1);
     send_word(32'h0F0F_3C3C);
     write_done(5, 1);
     read_packet(5, 16'h001, 1);
     expect_word(32'h0F0F_3C3C);
 
+    mark_responses_due(2800);
+
     // after both resets together
-    cursor = 1836;
-    must_accept[1836] = 1'b1;
+    cursor = 2836;
+    must_accept[2836] = 1'b1;
     read_packet(4, 16'h000, 1);
     expect_word(32'h4450_4200 + 32'(dpd_pkg::TAPS));
     read_packet(5, 16'h001, 1);
@@ -575,9 +595,15 @@ module alphecca_dpd_tb;
     offered = line[628];
     cfg_out_ready = line[627];
     ready_low_check = line[626];
+    // random runs of cfg_out_ready, 1 to 64 edges each
     if (backpressure) begin
-      ready_state = advance(ready_state);
-      cfg_out_ready = ready_state[9:8] != 2'b00 ? ready_state[20] : cfg_out_ready;
+      if (ready_left == 0) begin
+        ready_state = advance(ready_state);
+        ready_level = ready_state[20];
+        ready_left = int'(ready_state[13:8]) + 1;
+      end
+      ready_left--;
+      cfg_out_ready = ready_level;
       ready_low_check = 1'b0;
     end
     offered_data = line[623:592];
@@ -599,8 +625,12 @@ module alphecca_dpd_tb;
         report($sformatf("%0d configuration words still queued at a reset", cfg_queue.size()));
         cfg_queue.delete();
       end
+      if (c < line_count && responses_due[c] >= 0 && responses_seen != responses_due[c])
+        report($sformatf("%0d of %0d responses arrived before the reset", responses_seen, responses_due[c]));
       cfg_in_valid = cfg_queue.size() != 0;
       cfg_in_data = cfg_in_valid ? cfg_queue[0] : '0;
+      if (cfg_queue.size() > deepest_queue)
+        deepest_queue = cfg_queue.size();
     end else begin
       cfg_in_valid = offered;
       cfg_in_data = offered_data;
@@ -682,6 +712,10 @@ module alphecca_dpd_tb;
       end
       stalled_before = cfg_out_valid === 1'b1 && !cfg_out_ready;
       stalled_word = cfg_out_data;
+      if (stalled_before)
+        stalled_edges++;
+      if (cfg_in_valid && cfg_in_ready !== 1'b1)
+        refused_edges++;
       if (cfg_out_valid === 1'b1 && cfg_out_ready)
         take_response(cfg_out_data);
     end
@@ -822,6 +856,7 @@ module alphecca_dpd_tb;
 
     for (int line = 0; line < MAX_LINES; line++) begin
       must_accept[line] = 1'b0;
+      responses_due[line] = -1;
       rx_reset_at[line] = 1'b0;
       rx_reset_cycles[line] = 4;
       matched[line] = '0;
@@ -880,6 +915,9 @@ module alphecca_dpd_tb;
                        info["checked_dac_lines"]));
     $display("%s: %0d edges, %0d DAC lines and %0d cfg_out words compared, %0d pass-through words, %0d rx resets",
              test_name, edge_index, lines_checked, responses_seen, rx_words_checked, rx_resets_applied);
+    if (queued)
+      $display("%s: cfg_out held by cfg_out_ready on %0d edges, cfg_in refused on %0d edges, up to %0d words queued",
+               test_name, stalled_edges, refused_edges, deepest_queue);
     if (lines_skipped > 0)
       $display("%s: %0d DAC lines fall in a reset's first %0d edges, where the pipeline may still be flushing",
                test_name, lines_skipped, RESET_EDGES);

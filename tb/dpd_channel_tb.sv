@@ -74,7 +74,7 @@ module dpd_channel_tb;
   string test_name;
   int line_count = 0;
   int response_count = 0;
-  real period_ns;
+  real period_ns = 0.709;
 
   // run state
   int errors = 0;

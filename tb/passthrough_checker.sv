@@ -12,27 +12,27 @@ module passthrough_checker (
   output int           resets_applied
 );
 
-  import dpd_bench_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import dpd_bench_pkg::*;
 
   localparam int RESET_EDGES = 4;
   localparam int MESSAGE_LIMIT = 20;
 
   typedef enum int {STRICT, ZERO} window_t;
 
-  logic [63:0] random_state;
+  logic [63:0]  random_state = 64'd1;
   logic         presented_valid [4];
   logic [511:0] presented_data [4];
-  int edge_count;
-  int low_left;
-  int low_run;
-  int fall_edge;
-  int release_edge;
-  int served;
-  bit reset_acted;
-  bit release_seen;
+  int edge_count = 0;
+  int low_left = RESET_EDGES;
+  int low_run = 0;
+  int fall_edge = 0;
+  int release_edge = 0;
+  int served = 0;
+  bit reset_acted = 1'b0;
+  bit release_seen = 1'b0;
 
   initial begin
     int seed;
