@@ -1,0 +1,93 @@
+LEVELS := dpd_channel dpd_estimator
+
+# command lines of synthesis, layout and equivalence
+include tools/flow.mk
+
+# targets of the top level
+-include flow/alphecca_dpd.mk
+
+.SECONDEXPANSION:
+.PHONY: all FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: $(foreach level,$(LEVELS),views-$(level) gds-$(level))
+
+rtl_files = $(shell jq -r '.files[]' designs/$(1).json)
+
+# A stage runs again when the content of its inputs changes, not their dates: its stamp holds
+# their digest and is rewritten only when that changes.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+common := flow/setup.tcl flow/$$*.tcl tools/flow.mk
+
+# synthesis
+build/%/synth.stamp: FORCE designs/%.json tools/synth.tcl tools/flow.mk constraints/%_func.sdc $$(call rtl_files,$$*)
+	$(stamp)
+build/%/synth.v: build/%/synth.stamp
+	$(call synthesize,$*,$(call rtl_files,$*))
+
+# floorplan, scan twins, power grid
+build/%/floorplan.stamp: FORCE build/%/synth.v $(common) constraints/%_func.sdc flow/floorplan.tcl flow/$$*_floorplan.tcl flow/scan.tcl flow/partition_grid.tcl
+	$(stamp)
+build/%/floorplan.odb: build/%/floorplan.stamp
+	$(call layout,$*,floorplan)
+
+# placement, scan chains, spare cells
+build/%/place.stamp: FORCE build/%/floorplan.odb $(common) constraints/%_func.sdc flow/place.tcl flow/scan.tcl flow/spares.tcl
+	$(stamp)
+build/%/placed.odb: build/%/place.stamp
+	$(call layout,$*,place)
+
+# clock tree
+build/%/cts.stamp: FORCE build/%/placed.odb $(common) constraints/%_func.sdc flow/cts.tcl
+	$(stamp)
+build/%/cts.odb: build/%/cts.stamp
+	$(call layout,$*,cts)
+
+# global and detailed routing
+build/%/route.stamp: FORCE build/%/cts.odb $(common) constraints/%_func.sdc flow/route.tcl
+	$(stamp)
+build/%/routed.odb: build/%/route.stamp
+	$(call layout,$*,route)
+
+# fill, extraction, final database and netlist
+build/%/finish.stamp: FORCE build/%/routed.odb $(common) constraints/%_func.sdc flow/finish.tcl
+	$(stamp)
+build/%/final.odb: build/%/finish.stamp
+	$(call layout,$*,finish)
+
+# stream out, cells' layouts merged into the routed design
+build/%/gds.stamp: FORCE build/%/final.odb flow/merge_gds.py
+	$(stamp)
+build/%/final.gds: build/%/gds.stamp
+	klayout -zz -rd design=$* -rd routed=build/$*/final.def -rd gds=$@ -r flow/merge_gds.py > build/$*/gds.log 2>&1
+
+# abstract and timing views, one session a corner
+build/%/views.stamp: FORCE build/%/final.odb $(common) constraints/%_func.sdc flow/views.tcl
+	$(stamp)
+build/%/views.done: build/%/views.stamp build/%/final.gds
+	mkdir -p build/$*/views
+	$(foreach corner,SS TT FF,$(call view,$*,$(corner)) &&) true
+	cp build/$*/final.gds build/$*/views/$*.gds
+	touch $@
+
+# per level
+synth-%: build/%/synth.v ;
+floorplan-%: build/%/floorplan.odb ;
+place-%: build/%/placed.odb ;
+cts-%: build/%/cts.odb ;
+route-%: build/%/routed.odb ;
+finish-%: build/%/final.odb ;
+gds-%: build/%/final.gds ;
+views-%: build/%/views.done ;
+
+# constraints and taps of a placed level
+early-%: build/%/placed.odb
+	signoff run signoff/$*.toml --early build/$*/placed.def
+
+FORCE:

@@ -1,0 +1,38 @@
+top := alphecca_dpd
+top_blocks := dpd_channel dpd_estimator
+top_views := $(foreach block,$(top_blocks),build/$(block)/views/$(block).lef $(foreach corner,SS TT FF,build/$(block)/views/$(block)_$(corner).lib))
+top_gds := $(foreach block,$(top_blocks),build/$(block)/final.gds)
+
+# the top reads the partitions' abstracts and timing views from synthesis on
+build/$(top)/synth.stamp: $(top_views)
+build/$(top)/floorplan.stamp: flow/$(top)_pdn.tcl $(top_views)
+build/$(top)/place.stamp: $(top_views)
+build/$(top)/cts.stamp: $(top_views)
+build/$(top)/route.stamp: $(top_views)
+build/$(top)/finish.stamp: $(top_views)
+build/$(top)/gds.stamp: $(top_gds)
+
+# constraints of the synthesized top, before it is placed
+early-synth-$(top): build/$(top)/synth.v
+	signoff run signoff/$(top).toml --early build/$(top)/synth.v
+
+# floorplan and scan targets of a placed level
+show_checks = grep -E '^(PASS|FAIL) |passed, ' $(1)
+
+check-floorplan-%: build/%/placed.odb FORCE
+	$(floorplan_check) $* > build/$*/check_floorplan.log 2>&1 || { $(call show_checks,build/$*/check_floorplan.log); false; }
+	$(call show_checks,build/$*/check_floorplan.log)
+
+# the check passes on the good case and fails on the pin moved to the south edge
+floorplan_cases := tests/cases/floorplan/pin_sides_good.def tests/cases/floorplan/pin_sides_wrong_edge.def
+
+$(floorplan_cases) &: tests/cases/floorplan/make_pin_cases.py
+	python3 $<
+
+check-floorplan-cases: $(floorplan_cases) FORCE
+	@mkdir -p build/$(top)
+	$(floorplan_check) $(top) --def tests/cases/floorplan/pin_sides_good.def --only pins > build/$(top)/check_case_good.log 2>&1
+	! $(floorplan_check) $(top) --def tests/cases/floorplan/pin_sides_wrong_edge.def --only pins > build/$(top)/check_case_wrong_edge.log 2>&1
+	grep 'FAIL pin sides: wrong edge: smp0_data\[0\] (south, not north)' build/$(top)/check_case_wrong_edge.log
+
+check-floorplan: $(foreach level,$(top_blocks) $(top),check-floorplan-$(level)) check-floorplan-cases

@@ -1,0 +1,64 @@
+# partitions
+set block_names {dpd_channel dpd_estimator}
+set block_lefs {}
+set block_libs {SS {} TT {} FF {}}
+foreach name $block_names {
+  lappend block_lefs build/$name/views/$name.lef
+  foreach corner {SS TT FF} {
+    dict lappend block_libs $corner build/$name/views/${name}_$corner.lib
+  }
+}
+
+# outline
+# The die follows from the partitions' abstracts: one row of four channels
+# and the estimator between a south and a north band, held at 1.6:1.
+set floorplan_aspect 1.6
+set floorplan_channel_min 2.0
+set floorplan_channel_max 10.0
+set floorplan_south_band 8.0
+set floorplan_north_band 18.0
+set floorplan_west_strip 0.0
+set floorplan_east_strip 4.32
+set core_margin 1.08
+
+# keep-out around the partitions, also the tap halo
+set sram_master fakeram_256x64
+set sram_halo 1.08
+
+# power grid
+# M7 straps at this pitch drop onto the partitions' M6 pins. Every column
+# pitch is a whole number of supply pitches, counted from u_chan0's origin.
+# 0.544 um is the widest M7 width the rules allow.
+set grid_script flow/alphecca_dpd_pdn.tcl
+set supply_pitch 9.6
+set supply_vdd_offset 2.4
+set supply_vss_offset 7.2
+set supply_width 0.544
+set supply_source_pitch 19.2
+
+# scan
+set scan_chains {clk_tx 4 40 clk_rx 2 44}
+set scan_exclude {}
+
+# no spare cells, since the top stays frozen at the ECO
+set spare_groups 0
+
+# threshold mix: SLVT held under the specification's 28% of the cells
+set slvt_limit 0.26
+set slvt_spare 20
+
+# placement
+set place_density_addon 0.10
+set place_utilization_max 0.70
+set setup_margin 10
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_cluster_size 24
+set cts_cluster_diameter 30
+set hold_margin 10
+
+# routing
+set route_layers M2-M7
+set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.15}

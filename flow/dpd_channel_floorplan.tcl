@@ -1,0 +1,59 @@
+# outline
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {round($value * $::dbu)} }
+proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
+
+# SRAM column
+# origins sit on a 2.16 um grid in y and 0.432 um in x, so that the M4 pins meet their tracks and rows line up
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
+set sram_x [snap [expr {$core_right - $sram_width}] 0.432]
+set sram_pitch [expr {ceil(($sram_height + $sram_gap) / 2.16 - 1e-9) * 2.16}]
+set column_height [expr {([llength $srams] - 1) * $sram_pitch + $sram_height}]
+set sram_y [snap [expr {($die_height - $column_height) / 2}] 2.16]
+foreach inst $srams {
+  place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
+  $inst setPlacementStatus FIRM
+  set sram_y [expr {$sram_y + $sram_pitch}]
+}
+set column_left [expr {$sram_x - $sram_halo}]
+
+# keep-out beside the column
+odb::dbBlockage_create $block [um $column_left] [um $core_margin] [um $sram_x] [um $core_top]
+
+# pins: every signal on the north edge but the dac words on the south edge
+set_io_pin_constraint -pin_names [get_ports {smp_*}] -region top:1.08-49.68
+set_io_pin_constraint -pin_names [get_ports {hop_* rst_n clk_tx scan_* test_mode}] -region top:49.68-57.24
+set_io_pin_constraint -pin_names [get_ports {reg_req_* reg_rsp_*}] -region top:57.24-70.20
+set_io_pin_constraint -pin_names [get_ports {est_* rb_*}] -region top:70.20-89.64
+set_io_pin_constraint -pin_names [get_ports {dac_*}] -region bottom:1.08-70.20
+foreach bus {smp_data dac_data rb_data reg_req_addr reg_req_wdata reg_rsp_data} {
+  set_io_pin_constraint -pin_names [get_ports "$bus\[*\]"] -group -order
+}
+place_pins -hor_layers M4 -ver_layers M5
+
+# NCO loop under the hop pins
+set region [odb::dbRegion_create $block nco_loop]
+odb::dbBox_create $region {*}[lmap value $nco_box { um $value }]
+set group [odb::dbGroup_create $region nco_loop]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match $nco_cells [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "nco_loop: $members cells in the region"

@@ -1,0 +1,44 @@
+# outline
+set die_width 97.2
+set die_height 247.86
+set core_margin 1.08
+
+# power grid, fed where the top's M7 straps cross the M6 pins
+set grid_script flow/partition_grid.tcl
+set supply_pitch 9.6
+set supply_vdd_offset 2.4
+set supply_vss_offset 7.2
+
+# SRAM column on the east edge below the feedback pins, pins facing the logic
+set sram_master fakeram_256x64
+set sram_halo 2.16
+set sram_gap 4.32
+set feedback_band 30.24
+
+# scan
+set scan_chains {clk_tx 8 0}
+set scan_exclude {}
+
+# no spare cells
+set spare_groups 0
+
+# threshold mix: SLVT held under the specification's 28% of the cells
+set slvt_limit 0.26
+set slvt_spare 20
+
+# placement
+set place_density_addon 0.10
+set setup_margin 10
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_cluster_size 24
+set cts_cluster_diameter 30
+set hold_margin 10
+
+# routing
+set route_layers M2-M6
+# clock nets on the layers that the tree's wire estimate takes
+set route_clock_layers M4-M6
+set route_adjustments {M2-M6 0.25}

@@ -1,0 +1,18 @@
+source flow/setup.tcl
+read_db $build/routed.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+trim_slvt $slvt_limit $slvt_spare 0.0
+report_stage final
+
+save_stage final
+write_verilog $build/final.v

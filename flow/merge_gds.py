@@ -1,0 +1,40 @@
+import os
+import pya
+
+platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
+flavours = ["R", "L", "SL"]
+
+technology = pya.Technology()
+technology.load(platform + "/KLayout/asap7.lyt")
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = (
+    [platform + "/lef/asap7_tech_1x_201209.lef"]
+    + [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in flavours]
+    + [platform + "/lef/fakeram_256x64.lef"]
+)
+config.macro_layout_files = [platform + "/gds/asap7sc7p5t_28_%s_220121a.gds" % flavour for flavour in flavours]
+config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(routed, options)
+
+# the SRAM has no drawn view, so its cell stays an empty box
+drawn = set()
+for name in config.macro_layout_files:
+    cells = pya.Layout()
+    cells.read(name)
+    drawn.update(cell.name for cell in cells.each_cell())
+missing = []
+for cell in layout.each_cell():
+    if cell.name == design or cell.name in drawn or "VIA" in cell.name.upper():
+        continue
+    if cell.name.startswith("fakeram"):
+        cell.clear()
+    else:
+        missing.append(cell.name)
+if missing:
+    raise SystemExit("gds: no drawn view for %s" % ", ".join(sorted(missing)[:20]))
+
+layout.write(gds)
+print("gds: wrote %s with %d cells" % (gds, layout.cells()))

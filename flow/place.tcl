@@ -1,0 +1,48 @@
+source flow/setup.tcl
+read_db $build/floorplan.odb
+read_constraints
+source flow/scan.tcl
+
+# density a little above the cells' share of the free rows, so that they spread over the core
+set block [ord::get_db_block]
+set cells 0.0
+set free [expr {double([[$block getCoreArea] area])}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set free [expr {$free - [$master getArea]}]
+  } elseif {![$inst isFixed]} {
+    set cells [expr {$cells + [$master getArea]}]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set free [expr {$free - double([$box getDX]) * [$box getDY]}]
+}
+set place_density [format %.3f [expr {min(0.9, $cells / $free + $place_density_addon)}]]
+puts "place: density $place_density"
+
+# first placement, for the scan order
+global_placement -density $place_density
+scan_stitch
+if {$spare_groups > 0} { source flow/spares.tcl }
+
+# timing-driven placement
+global_placement -incremental -timing_driven -density $place_density
+hook POST_GLOBAL_PLACE_TCL
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+
+# setup repair at both corners
+estimate_parasitics -placement
+repair_setup $setup_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage placed
+save_stage placed

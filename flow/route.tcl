@@ -1,0 +1,40 @@
+source flow/setup.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $route_layers -clock $route_clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+hook PRE_GLOBAL_ROUTE_TCL
+global_route -congestion_report_file $build/route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route
+
+# repair on global routes
+global_route -start_incremental
+repair_setup $setup_margin
+repair_hold $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
+estimate_parasitics -global_routing
+trim_slvt $slvt_limit $slvt_spare [expr {$setup_margin / 2.0}]
+report_stage global_repair
+
+set top_layer [lindex [split $route_layers -] 1]
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer
+
+# repair on extracted wires, then route what changed
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/routed.spef
+read_spef $build/routed.spef
+report_stage detailed_route
+global_route -start_incremental
+repair_setup 0
+repair_hold [expr {$hold_margin / 2.0}]
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer
+save_stage routed

@@ -1,0 +1,29 @@
+set view_corner $::env(VIEW_CORNER)
+set design $::env(DESIGN)
+set build build/$design
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/$design.tcl
+
+# one corner a session, so that each view gets its own clock-to-output
+foreach vt {LVT RVT SLVT} {
+  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${view_corner}_nldm_2\[12\]*.lib*] {
+    read_liberty $library
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_db $build/final.odb
+
+set ::clock_tree_built 1
+source constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+
+# the top drives and derates this block itself, and times both modes through one view
+set_drive 0 [all_inputs]
+unset_timing_derate
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+read_spef $build/final.spef
+write_timing_model -library_name ${design}_$view_corner -cell_name $design $build/views/${design}_$view_corner.lib
+if {$view_corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+}
