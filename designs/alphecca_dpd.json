@@ -80,7 +80,8 @@
       "+test=top_packets",
       "+test=top_resets",
       "+test=top_ring",
-      "+test=top_workload"
+      "+test=top_workload",
+      "+test=top_packets +backpressure"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,7 +44,14 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=ch_workload",
+      "+test=ch_datapath",
+      "+test=ch_nco",
+      "+test=ch_coefficients",
+      "+test=ch_ring",
+      "+test=ch_collision",
+      "+test=ch_readback",
+      "+test=ch_reset"
     ]
   },
   "spec": "doc/interface.rst",

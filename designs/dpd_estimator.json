@@ -58,10 +58,19 @@
     "data": [
       "tests/cases/top"
     ],
-    "seconds": 30,
+    "seconds": 40,
     "instance": "dut.u_est",
     "plusargs": [
-      "+test=workload"
+      "+test=reset_values",
+      "+test=top_corners",
+      "+test=top_hops",
+      "+test=top_iteration",
+      "+test=top_overrun",
+      "+test=top_packets",
+      "+test=top_resets",
+      "+test=top_ring",
+      "+test=top_workload",
+      "+test=top_packets +backpressure"
     ]
   },
   "spec": "doc/interface.rst",
