@@ -21,9 +21,11 @@ module rx_passthrough (
     end
   end
 
+  // data is zeroed at stage 2, where the valid comes from a register and has the whole period to
+  // fan out across the die
   always_ff @(posedge clk_rx) begin
-    south_data <= rxp_in_valid ? rxp_in_data : '0;
-    rxp_out_data <= south_data;
+    south_data <= rxp_in_data;
+    rxp_out_data <= south_valid ? south_data : '0;
   end
 
 endmodule
