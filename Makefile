@@ -3,6 +3,10 @@ LEVELS := dpd_channel dpd_estimator
 # command lines of synthesis, layout and equivalence
 include tools/flow.mk
 
+# project checks and continuous integration
+-include tools/checks.mk
+-include tools/ci.mk
+
 # targets of the top level
 -include flow/alphecca_dpd.mk
 
@@ -75,6 +79,8 @@ build/%/views.done: build/%/views.stamp build/%/final.gds
 	$(foreach corner,SS TT FF,$(call view,$*,$(corner)) &&) true
 	cp build/$*/final.gds build/$*/views/$*.gds
 	touch $@
+
+$(foreach level,$(LEVELS),$(eval $(addprefix build/$(level)/views/$(level),.lef .gds _SS.lib _TT.lib _FF.lib): build/$(level)/views.done ;))
 
 # per level
 synth-%: build/%/synth.v ;

@@ -42,6 +42,9 @@ def ports(path, top):
 def prepare(arguments):
     out = arguments.out
     os.makedirs(out, exist_ok=True)
+    for stale in ("watch.json", "files.f", "sim.log"):
+        if os.path.exists(f"{out}/{stale}"):
+            os.remove(f"{out}/{stale}")
     missing = [path for path in arguments.netlist if not os.path.exists(path)]
     if missing:
         json.dump({"missing": missing}, open(f"{out}/watch.json", "w"))

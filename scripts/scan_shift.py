@@ -12,6 +12,8 @@ PASSING = [
     (r"^(DLL|DHL)", "D", "Q", False),
 ]
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+# every clocked flop must be on a chain but the reset synchronizers, for which the kit has no scan twin
+FLOP = re.compile(r"^(SDF|DFF)(?!ASRHQN)")
 PHYSICAL = re.compile(r"^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_\w+\s")
 
 # chains of each level in chip order: (instance or clock, chains)
@@ -159,19 +161,41 @@ class Tracer:
         for left, right in module.assigns:
             sinks.setdefault(right, []).append(("assign", left, "A", 0, {"A": [right], "Y": [left]}))
 
+        drivers = {}
+        for master, name, pins in module.instances:
+            for pin in ("Y", "GCLK", "Q", "QN"):
+                for net in pins.get(pin, []):
+                    drivers[net] = (master, pins)
+        for left, right in module.assigns:
+            drivers[left] = ("assign", {"A": [right]})
+
         count = len(port_bits(module, "scan_in")) if "scan_in" in module.ports else 0
         outputs = {f"scan_out[{chain}]": chain for chain in range(count)}
-        chains = [self.follow(module, sinks, outputs, chain, f"scan_in[{chain}]") for chain in range(count)]
+        chains = [self.follow(sinks, drivers, outputs, chain, f"scan_in[{chain}]") for chain in range(count)]
 
         # spare flops have their clock tied off
         tied = {net for master, name, pins in module.instances if master.startswith("TIE") for nets in pins.values() for net in nets}
         clocked = set()
         for master, name, pins in module.instances:
-            if SCAN_FLOP.match(master):
+            if FLOP.match(master):
                 clock = pins.get("CLK", [])
                 if clock and not clock[0].startswith("1'b") and clock[0] not in tied:
                     clocked.add(name)
         return {"chains": chains, "clocked": sorted(clocked)}
+
+    # the port that a clock net comes from, through buffers, inverters and clock gates
+    def clock_root(self, drivers, net):
+        for _ in range(1000):
+            master, pins = drivers.get(net, (None, {}))
+            if master is None:
+                return net
+            if master.startswith("ICG"):
+                net = pins.get("CLK", [net])[0]
+            elif master == "assign" or passing(master):
+                net = pins.get("A", [net])[0]
+            else:
+                return net
+        return net
 
     # one step: the chain elements that a net reaches through buffers, inverters and lock-up latches
     def reach(self, sinks, outputs, net, inverted):
@@ -202,8 +226,9 @@ class Tracer:
                     frontier.append((pins[through[1]][0], inverted ^ through[2]))
         return found, latches
 
-    def follow(self, module, sinks, outputs, chain, start):
-        record = {"chain": chain, "flops": [], "blocks": [], "length": 0, "inverted": False, "latches": 0, "error": None}
+    def follow(self, sinks, drivers, outputs, chain, start):
+        record = {"chain": chain, "flops": [], "blocks": [], "clocks": [], "length": 0, "inverted": False, "latches": 0,
+                  "error": None}
         net, inverted = start, False
         for _ in range(1_000_000):
             found, latches = self.reach(sinks, outputs, net, inverted)
@@ -228,6 +253,9 @@ class Tracer:
                     return record
                 record["flops"].append(what)
                 record["length"] += 1
+                root = self.clock_root(drivers, pins.get("CLK", ["none"])[0])
+                if root not in record["clocks"]:
+                    record["clocks"].append(root)
                 inverted = not inverted
                 output = pins.get("QN", [])
                 if not output:
@@ -242,6 +270,7 @@ class Tracer:
                 return record
             record["blocks"].append([name, bit])
             record["length"] += inner[bit]["length"]
+            record["latches"] += inner[bit]["latches"]
             inverted ^= inner[bit]["inverted"]
             outputs_of_block = pins.get("scan_out", [])
             net = outputs_of_block[len(outputs_of_block) - 1 - bit]
@@ -261,12 +290,16 @@ def judge_trace(level, tracer, top):
             on_chains[flop] = on_chains.get(flop, 0) + 1
     twice = [flop for flop, count in on_chains.items() if count > 1]
     missing = [flop for flop in table["clocked"] if flop not in on_chains]
-    detail = f"{len(on_chains)} of {len(table['clocked'])} clocked scan flops of {top} on chains"
+    detail = f"{len(on_chains)} of {len(table['clocked'])} clocked flops of {top} on chains"
     if missing:
         detail += f", off every chain: {', '.join(missing[:3])}" + (f" and {len(missing) - 3} more" if len(missing) > 3 else "")
     if twice:
         detail += f", on two chains: {', '.join(twice[:3])}"
-    items.append((f"{level} scan flops", not missing and not twice, detail))
+    items.append((f"{level} flops", not missing and not twice, detail))
+
+    for record in chains:
+        if len(record["clocks"]) > 1:
+            items.append((f"chain {record['chain']} clocks", False, f"mixes {', '.join(record['clocks'])}"))
 
     if level == "alphecca_dpd":
         expected = []
@@ -280,8 +313,10 @@ def judge_trace(level, tracer, top):
                 if record["flops"]:
                     detail += f", with {len(record['flops'])} top flops"
             else:
-                ok = not blocks
-                detail = f"{len(record['flops'])} top flops on {owner}" + (f", passes {blocks}" if blocks else "")
+                ok = not blocks and record["clocks"] == [owner]
+                detail = f"{len(record['flops'])} top flops on {', '.join(record['clocks']) or 'no clock'}, {owner} expected"
+                if blocks:
+                    detail += f", passes {blocks}"
             if not record["error"]:
                 items.append((f"chain {record['chain']} owner", ok, detail))
     return items
@@ -290,6 +325,9 @@ def judge_trace(level, tracer, top):
 def prepare(arguments):
     out = arguments.out
     os.makedirs(out, exist_ok=True)
+    for stale in ("trace.json", "files.f", "sim.log"):
+        if os.path.exists(f"{out}/{stale}"):
+            os.remove(f"{out}/{stale}")
     missing = [path for path in arguments.netlist if not os.path.exists(path)]
     if missing:
         json.dump({"missing": missing}, open(f"{out}/trace.json", "w"))
@@ -378,7 +416,7 @@ def judge(arguments):
         for text in open(log):
             match = re.match(r"scan chain (\d+) (pass|fail)(.*)$", text.strip())
             if match:
-                results[int(match[1])] = (match[2] == "pass", match[3].strip())
+                results[int(match[1])] = (match[2] == "pass", match[3].lstrip(": ").strip())
             if text.strip() == "scan shift finished":
                 finished = True
     for record in trace["chains"]:
@@ -391,7 +429,7 @@ def judge(arguments):
             line(f"chain {chain}", False, f"{shape}, no result from the simulation")
             continue
         ok, detail = results[chain]
-        line(f"chain {chain}", ok, f"{shape}, pattern {'arrived after exactly ' + str(record['length']) + ' shifts' if ok else detail}")
+        line(f"chain {chain}", ok, f"{shape}, " + (f"pattern arrived after exactly {record['length']} shifts" if ok else detail))
     if not finished:
         line("simulation", False, f"{log} has no closing line")
     print(f"{passed} passed, {failed} failed")
@@ -412,7 +450,6 @@ def main():
     if arguments.command == "prepare":
         arguments.top = arguments.top or arguments.level
         return prepare(arguments)
-    arguments.out = arguments.out
     return judge(arguments)
 
 

@@ -1,0 +1,105 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set top $::env(FLAT_TOP)
+set netlists $::env(FLAT_NETLISTS)
+set parasitics $::env(FLAT_PARASITICS)
+set constraints $::env(FLAT_CONSTRAINTS)
+
+set passed 0
+set failed 0
+proc item {name ok detail} {
+  global passed failed
+  puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
+  if {$ok} { incr passed } else { incr failed }
+}
+proc finish {} {
+  global passed failed
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed ? 1 : 0}]
+}
+
+# inputs
+set missing {}
+foreach path [concat $netlists [dict values $parasitics] [dict values $constraints]] {
+  if {![file exists $path]} { lappend missing $path }
+}
+if {[llength $missing]} {
+  item inputs 0 "missing [join $missing {, }]"
+  finish
+}
+
+# slow and fast libraries, macros in both
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2\[12\]*.lib*] {
+      read_liberty -corner $corner $library
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+}
+
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+
+# A new link is the only way to drop one mode's constraints, and it drops the
+# parasitics too, so every mode links the design and reads them again.
+proc load_mode {mode file} {
+  global top parasitics
+  link_design $top
+  dict for {path spef} $parasitics {
+    if {$path eq "."} {
+      read_spef $spef
+    } else {
+      read_spef -path $path $spef
+    }
+  }
+  # port budgets count from the built clock tree
+  set ::clock_tree_built 1
+  read_sdc $file
+  set_propagated_clock [all_clocks]
+}
+
+proc check_parasitics {mode} {
+  # drivers of nets without a load (spare cells, unused adder outputs) need no parasitics
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    set loaded {}
+    foreach line [split $annotation "\n"] {
+      if {![regexp {^\s+(\S+)$} $line -> name]} continue
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      if {$net eq ""} continue
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        lappend loaded $name
+      }
+    }
+    set detail "[llength $loaded] loaded nets without parasitics of $unannotated unannotated drivers, $partial in part"
+    if {[llength $loaded]} { append detail ", first [lrange $loaded 0 2]" }
+    item "parasitics $mode" [expr {[llength $loaded] == 0 && $partial == 0}] $detail
+  } else {
+    item "parasitics $mode" 0 "annotation report not understood"
+  }
+}
+
+# worst and total negative slack of each mode and corner, in ps
+dict for {mode file} $constraints {
+  load_mode $mode $file
+  check_parasitics $mode
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+      set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+      if {abs($worst) > 1e9} {
+        item "$check $mode $corner" 0 "no constrained path"
+        continue
+      }
+      item "$check $mode $corner" [expr {$worst >= 0}] [format "WNS %.1f ps, TNS %.1f ps" $worst $total]
+      if {$worst < 0} {
+        report_checks -path_delay $side -scenes $corner -group_path_count 3 -format end -digits 1
+      }
+    }
+  }
+}
+
+finish

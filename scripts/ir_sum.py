@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+
+PARTITIONS = ["dpd_channel", "dpd_estimator"]
+TOP = "alphecca_dpd"
+# static drop of the specification, per rail, for the levels together
+LIMIT_PCT = 2.0
+
+
+def read_level(reports, level):
+    path = os.path.join(reports, level, "report.json")
+    if not os.path.exists(path):
+        return None, f"{path} is missing"
+    try:
+        report = json.load(open(path))
+    except (OSError, ValueError) as error:
+        return None, f"{path} cannot be read ({error})"
+    check = report.get("checks", {}).get("ir")
+    if not check:
+        return None, f"{path} has no ir check"
+    drops = {}
+    for item in check.get("items", []):
+        match = re.match(r"drop/(\S+)$", item.get("name", ""))
+        if not match:
+            continue
+        value = re.match(r"\s*([-+0-9.eE]+)\s*%", item.get("text", ""))
+        if item.get("status") == "error" or not value:
+            return None, f"{path}: {item['name']} has no figure ({item.get('text', '')})"
+        drops[match[1]] = float(value[1])
+    figure = report.get("figures", {}).get("ir_drop_pct")
+    if not drops or figure is None:
+        return None, f"{path} has no ir_drop_pct figure"
+    if abs(max(drops.values()) - figure) > 1e-6:
+        return None, f"{path}: ir_drop_pct {figure} is not the worst rail ({max(drops.values())})"
+    return drops, None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", default="build/signoff")
+    arguments = parser.parse_args()
+
+    passed = failed = 0
+
+    def line(name, ok, detail):
+        nonlocal passed, failed
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+
+    drops = {}
+    for level in PARTITIONS + [TOP]:
+        found, problem = read_level(arguments.reports, level)
+        if problem:
+            line(level, False, problem)
+            continue
+        drops[level] = found
+        line(level, True, ", ".join(f"{rail} {value:.3f} %" for rail, value in sorted(found.items())))
+
+    # the partitions' drops add to the top's at the crossings that feed them
+    if all(level in drops for level in PARTITIONS + [TOP]):
+        rails = sorted(set().union(*drops.values()))
+        for rail in rails:
+            missing = [level for level in PARTITIONS + [TOP] if rail not in drops[level]]
+            if missing:
+                line(f"rail {rail}", False, f"no drop reported by {', '.join(missing)}")
+                continue
+            worst = max(PARTITIONS, key=lambda level: drops[level][rail])
+            total = drops[worst][rail] + drops[TOP][rail]
+            line(f"rail {rail}", total <= LIMIT_PCT,
+                 f"{total:.3f} % ({worst} {drops[worst][rail]:.3f} % + {TOP} {drops[TOP][rail]:.3f} %, at most {LIMIT_PCT} %)")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
