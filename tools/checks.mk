@@ -1,0 +1,108 @@
+# project checks that sign-off does not make: scan shift, reset, equivalence, flat timing, IR sum
+
+CHECK_DIR ?= build/checks
+CHECK_THREADS ?= 3
+CHECK_LEVELS := dpd_channel dpd_estimator alphecca_dpd
+
+CHECK_NETLIST_dpd_channel ?= build/dpd_channel/final.v
+CHECK_NETLIST_dpd_estimator ?= build/dpd_estimator/final.v
+CHECK_NETLIST_alphecca_dpd ?= build/alphecca_dpd/final.v
+CHECK_PARASITICS_dpd_channel ?= build/dpd_channel/final.spef
+CHECK_PARASITICS_dpd_estimator ?= build/dpd_estimator/final.spef
+CHECK_PARASITICS_alphecca_dpd ?= build/alphecca_dpd/final.spef
+
+# the top is simulated with the partitions' own netlists
+check_netlists = $(CHECK_NETLIST_$(1)) $(if $(filter alphecca_dpd,$(1)),$(CHECK_NETLIST_dpd_channel) $(CHECK_NETLIST_dpd_estimator))
+
+# The kit ships models of its RVT cells only. The LVT and SLVT cells have the same functions,
+# so their models are copies with the names changed, kept in the build folder.
+CELL_MODEL_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+$(CHECK_DIR)/cells/done: $(CELL_MODEL_SOURCES)
+	@test -n "$(CELL_MODEL_SOURCES)" || { echo "FAIL cell models: none in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	mkdir -p $(@D)
+	for file in $(CELL_MODEL_SOURCES); do \
+	  name=$$(basename $$file .v); cp $$file $(@D)/$$name.v; \
+	  for flavour in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file > $(@D)/$${name}_$$flavour.v; done; \
+	done
+	touch $@
+
+# four-state gate simulation, timing checks off
+CHECK_SIM = poppy sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps
+CHECK_MODELS = $(CHECK_DIR)/cells/*.v tb/models/fakeram_256x64.v
+
+# scan shift through every chain: folder, level, netlists
+scan_shift = mkdir -p $(1) && python3 scripts/scan_shift.py prepare $(2) --out $(1) $(3) > $(1)/prepare.log 2>&1; \
+  if [ -f $(1)/files.f ]; then $(CHECK_SIM) --top scan_shift_tb -f $(1)/files.f $(CHECK_MODELS) tb/scan_shift_tb.sv > $(1)/sim.log 2>&1; fi; \
+  python3 scripts/scan_shift.py judge $(1) > $(1)/check.log; code=$$?; cat $(1)/check.log; exit $$code
+
+# control outputs after the minimum reset from an all-X start: folder, level, netlists
+reset_xcheck = mkdir -p $(1) && python3 scripts/reset_xcheck.py prepare $(2) --out $(1) $(3) > $(1)/prepare.log 2>&1; \
+  if [ -f $(1)/files.f ]; then $(CHECK_SIM) --top reset_xcheck_tb -f $(1)/files.f $(CHECK_MODELS) tb/reset_xcheck_tb.sv > $(1)/sim.log 2>&1; fi; \
+  python3 scripts/reset_xcheck.py judge $(1) > $(1)/check.log; code=$$?; cat $(1)/check.log; exit $$code
+
+# flat timing: log, top, netlists, 'path spef' pairs, 'mode sdc' pairs
+flat_timing = mkdir -p $(dir $(1)) && FLAT_TOP="$(2)" FLAT_NETLISTS="$(3)" FLAT_PARASITICS="$(4)" FLAT_CONSTRAINTS="$(5)" \
+  laypnr -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(1) 2>&1; code=$$?; \
+  grep -qE '^[0-9]+ passed, ' $(1) || { echo "FAIL flat timing: no closing line" >> $(1); echo "0 passed, 1 failed" >> $(1); code=1; }; \
+  grep -E '^(PASS|FAIL) |^[0-9]+ passed, ' $(1); exit $$code
+
+.PHONY: checks check-scan check-reset check-eqcheck check-flat-timing check-ir check-cases
+
+checks: check-scan check-reset check-eqcheck check-flat-timing check-ir
+
+check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
+check-reset: $(addprefix check-reset-,$(CHECK_LEVELS))
+check-eqcheck: $(addprefix eqcheck-,$(CHECK_LEVELS))
+
+check-scan-%: $(CHECK_DIR)/cells/done FORCE
+	@$(call scan_shift,$(CHECK_DIR)/scan/$*,$*,$(call check_netlists,$*))
+
+check-reset-%: $(CHECK_DIR)/cells/done FORCE
+	@$(call reset_xcheck,$(CHECK_DIR)/reset/$*,$*,$(call check_netlists,$*))
+
+# equivalence of the last netlist of the flow with the RTL, in a real folder below build/
+eqcheck-%: FORCE
+	@EQ_THREADS=$(CHECK_THREADS) sh tools/eqcheck/run.sh $* $(CHECK_NETLIST_$*)
+
+flat_parasitics = . $(CHECK_PARASITICS_alphecca_dpd) $(foreach index,0 1 2 3,u_chan$(index) $(CHECK_PARASITICS_dpd_channel)) \
+  u_est $(CHECK_PARASITICS_dpd_estimator)
+
+check-flat-timing: FORCE
+	@$(call flat_timing,$(CHECK_DIR)/flat/alphecca_dpd.log,alphecca_dpd,$(call check_netlists,alphecca_dpd),$(flat_parasitics),func constraints/alphecca_dpd_func.sdc shift constraints/alphecca_dpd_shift.sdc)
+
+check-ir: FORCE
+	@python3 scripts/ir_sum.py --reports build/signoff
+
+# bad inputs: each check must fail on its case with the expected line
+check_cases_dir := $(CHECK_DIR)/cases
+netlist_cases := $(addprefix $(check_cases_dir)/,scan_si_rewired.v scan_se_tied.v reset_removed.v eq_inverted_dac.v)
+
+$(netlist_cases) &: tests/cases/checks/make_cases.py $(CHECK_NETLIST_dpd_channel)
+	python3 tests/cases/checks/make_cases.py netlists --netlist $(CHECK_NETLIST_dpd_channel) --out $(check_cases_dir)
+
+tests/cases/checks/dpd_channel_func_600ps.sdc: tests/cases/checks/make_cases.py constraints/dpd_channel_func.sdc
+	python3 tests/cases/checks/make_cases.py text
+
+# a bad case passes when its check fails and prints the expected line
+expect_fail = grep -qE '$(3)' $(2) && ! grep -q ' 0 failed$$' $(2) && echo "case $(1): failed as expected" \
+  || { echo "case $(1): did not fail with '$(3)'"; cat $(2); exit 1; }
+
+check-cases: $(netlist_cases) tests/cases/checks/dpd_channel_func_600ps.sdc $(CHECK_DIR)/cells/done FORCE
+	@($(call scan_shift,$(check_cases_dir)/scan_si_rewired,dpd_channel,$(check_cases_dir)/scan_si_rewired.v)) > /dev/null || true
+	@$(call expect_fail,scan_si_rewired,$(check_cases_dir)/scan_si_rewired/check.log,^FAIL chain [0-9]+: forks at)
+	@($(call scan_shift,$(check_cases_dir)/scan_se_tied,dpd_channel,$(check_cases_dir)/scan_se_tied.v)) > /dev/null || true
+	@$(call expect_fail,scan_se_tied,$(check_cases_dir)/scan_se_tied/check.log,^FAIL chain [0-9]+: .*pattern bits wrong)
+	@($(call reset_xcheck,$(check_cases_dir)/reset_removed,dpd_channel,$(check_cases_dir)/reset_removed.v)) > /dev/null || true
+	@$(call expect_fail,reset_removed,$(check_cases_dir)/reset_removed/check.log,^FAIL rb_valid: unknown after edge)
+	@EQ_THREADS=$(CHECK_THREADS) EQ_WORK=$(check_cases_dir)/eq_inverted_dac sh tools/eqcheck/run.sh dpd_channel \
+	  $(check_cases_dir)/eq_inverted_dac.v > $(check_cases_dir)/eq_inverted_dac.log || true
+	@$(call expect_fail,eq_inverted_dac,$(check_cases_dir)/eq_inverted_dac.log,^FAIL eqcheck dpd_channel: exit 1 )
+	@($(call flat_timing,$(check_cases_dir)/flat_600ps.log,dpd_channel,$(CHECK_NETLIST_dpd_channel),. $(CHECK_PARASITICS_dpd_channel),func tests/cases/checks/dpd_channel_func_600ps.sdc)) > /dev/null || true
+	@$(call expect_fail,flat_600ps,$(check_cases_dir)/flat_600ps.log,^FAIL setup func SS: WNS -)
+	@python3 scripts/ir_sum.py --reports tests/cases/checks/ir/sum_over > $(check_cases_dir)/ir_sum_over.log || true
+	@$(call expect_fail,ir_sum_over,$(check_cases_dir)/ir_sum_over.log,^FAIL rail VDD: 2.1)
+	@python3 scripts/ir_sum.py --reports tests/cases/checks/ir/top_missing > $(check_cases_dir)/ir_top_missing.log || true
+	@$(call expect_fail,ir_top_missing,$(check_cases_dir)/ir_top_missing.log,^FAIL alphecca_dpd: .*is missing)
+	@python3 scripts/ir_sum.py --reports tests/cases/checks/ir/good > $(check_cases_dir)/ir_good.log \
+	  && echo "case ir_good: passed as expected" || { cat $(check_cases_dir)/ir_good.log; exit 1; }
