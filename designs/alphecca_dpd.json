@@ -81,7 +81,8 @@
       "+test=top_resets",
       "+test=top_ring",
       "+test=top_workload",
-      "+test=top_packets +backpressure"
+      "+test=top_packets +backpressure",
+      "+test=top_test_mode"
     ]
   },
   "spec": "doc/plan.rst",

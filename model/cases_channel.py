@@ -1,4 +1,5 @@
 from . import registers as reg
+from .boundary import WINDOW, boundary_rounds
 from .channel_scenario import ChannelScenario
 from .signals import Multitone, pack_complex
 from .timing import proposed
@@ -34,6 +35,10 @@ def reset_case(taps):
     tone = Multitone(11, 24000).word
     first = s.reset(0, 32)
 
+    # estimator fields on the edge that still sees the reset must not leave a request behind
+    s.lines[first - 1].est_op = 2
+    s.lines[first - 1].est_addr = 7
+
     # first cycle after the power-up reset
     s.samples(first, 400, tone)
     s.request(first, 0, reg.CH_ID)
@@ -59,6 +64,8 @@ def reset_case(taps):
     s.hop(390, 1)
     s.request(395, 1, reg.profile_register(2, reg.FREQ_LO), 0x1234_5678)
     s.arm(400)
+    s.estimator(first - 1, 1, 2)
+    s.estimator(first - 3, 0, 1, 0x5A5)
 
     # first cycle after the second reset: a hop, a profile write and a sample word together
     s.hop(first, 0)
@@ -72,13 +79,14 @@ def reset_case(taps):
     edge = s.read(edge, reg.RING_STATUS)
     s.hop(first + 40, 3)
     return s, {"tests": "power-up reset, reset in mid-traffic, first-cycle access after each; "
-                        "configuration, coefficients and ring state return to reset values; "
-                        "the ring memory keeps its words"}, False
+                        "estimator requests and fields presented while the reset is held are "
+                        "ignored; configuration, coefficients and ring state return to reset "
+                        "values; the ring memory keeps its words"}, False
 
 
 @case("ch_nco")
 def nco_case(taps):
-    s = ChannelScenario(1300)
+    s = ChannelScenario(1900)
     first = s.reset(0, 32)
     s.samples(first, 500, constant(30000, 0))
     s.samples(500, 800, constant(0, 20000))
@@ -113,9 +121,25 @@ def nco_case(taps):
     for profile in range(4):
         edge = s.read(edge, reg.profile_register(profile, 0), 7)
     s.read(edge, reg.profile_register(0, 7))
+
+    # every profile in turn with one lane placed one count from a turn boundary, so a carry,
+    # quotient or wrap that is off by one moves that lane's angle
+    edge = 1200
+    s.samples(edge, len(s), constant(32767, 0))
+    for profiles in boundary_rounds(81, 6):
+        for p, profile in enumerate(profiles):
+            edge = write_profile(s, edge, p, profile.frequency, profile.step, profile.modulus,
+                                 profile.phase)
+        first_hop = edge - 1 + 28
+        for p in range(4):
+            s.hop(first_hop + WINDOW * p, p)
+        edge = first_hop + WINDOW * 3 + 1
+    s.hop(edge + WINDOW, 0)
     return s, {"tests": "derived terms for A < B, A >= B, A = B - 1 and B = 0; hops on consecutive "
                         "cycles and on every cycle; a profile written to the running profile "
-                        "takes effect only at a hop 28 cycles later; profile read-back"}, False
+                        "takes effect only at a hop 28 cycles later; profile read-back; hops to "
+                        "every profile with lane phases one count from a turn boundary for "
+                        "quotients, lane carries and wraps decided by a sum of 0 or -1"}, False
 
 
 @case("ch_datapath")
@@ -315,12 +339,21 @@ def collision_case(taps):
         address = (edge + 2 - delay - 100 + offset) % 1024
         s.read(edge, reg.ring_register(address, 1))
         edge += 12
+
+    # single estimator reads while the ring captures: the same word, the same bank and another
+    # bank as the write at edge e + 1
+    for edge, offset in ((500, 0), (509, -4), (518, -1), (527, -8), (536, 0), (545, -2),
+                         (1300, 0), (1309, -4), (1318, -3), (1327, -1020)):
+        s.estimator(edge, 2, (edge + 1 - delay - 100 + offset) % 1024)
     s.trigger(1400)
     s.read(1440, reg.RING_STATUS)
     return s, {"tests": "register ring reads that collide with capture writes on the same word, "
-                        "the next word and the same bank, before and after the wrap",
-               "depends": f"ring write at channel edge p+{delay} for port time p, and the register "
-                          "read sampling the ring at edge e+2 (e+3 on a bank collision)"}, True
+                        "the next word and the same bank, before and after the wrap; single "
+                        "estimator ring reads that meet a capture write of the same word or bank "
+                        "and are served one cycle late",
+               "depends": f"ring write at channel edge p+{delay} for port time p, the register "
+                          "read sampling the ring at edge e+2 (e+3 on a bank collision), and the "
+                          "estimator read sampling it at edge e+1 (e+2 on a bank collision)"}, True
 
 
 @case("ch_workload")

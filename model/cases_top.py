@@ -1,4 +1,5 @@
 from . import registers as reg
+from .boundary import WINDOW, boundary_rounds
 from .decoder import OP_READ, OP_WRITE, header
 from .estimator import iteration_cycles
 from .feedback import FeedbackPath, feedback_words
@@ -43,18 +44,19 @@ def estimator_setting(scenario, channel, word_offset, lane_shift, h_minus, h_zer
                            signed12(h_zero), signed12(h_plus), second_step | third_step << 4])
 
 
-def finish(scenario, taps, info, feedback=None, fixed_ring_delay=False):
+def finish(scenario, taps, info, feedback=None, fixed_ring_delay=False, test_mode=False):
     if scenario.cursor > len(scenario):
         raise ValueError(f"case needs {scenario.cursor} cycles, has {len(scenario)}")
     if feedback is not None:
         channel, path, start, stop = feedback
         # the feedback is derived from the channel's own dac words, which do not depend on it
         for _ in range(2):
-            model = TopModel(taps, scenario.lines, NOMINAL)
+            model = TopModel(taps, scenario.lines, NOMINAL, test_mode)
             dac, _ = model.run()
             words = feedback_words(path, [row[channel] for row in dac])
             scenario.feedback(start, stop, lambda c: words[c])
-    stim, expect, responses, model, merged = run_top(taps, scenario.lines, fixed_ring_delay)
+    stim, expect, responses, model, merged = run_top(taps, scenario.lines, fixed_ring_delay,
+                                                     test_mode)
     LAST_RUN["model"] = model
     info = dict(info)
     info.setdefault("latency_cycles", LATENCY)
@@ -197,7 +199,7 @@ def corners(taps):
 
 @case("top_hops")
 def hops(taps):
-    cycles = 1700
+    cycles = 2850
     s = TopScenario(cycles)
     s.reset(0, 32)
     first = 36
@@ -244,10 +246,35 @@ def hops(taps):
     s.at(written + 300)
     for k in range(4):
         s.read(k, reg.profile_register(2, 0), 7)
+
+    # every profile of every channel in turn with one lane placed one count from a turn
+    # boundary, so a carry, quotient or wrap that is off by one moves that lane's angle
+    start = s.cursor + 8
+    full_scale = pack_complex([(32767, 0)] * 4)
+    for k in range(4):
+        s.samples(k, start, cycles, lambda c: full_scale)
+    rounds = [boundary_rounds(220 + k, 6) for k in range(4)]
+    s.at(start)
+    for r in range(6):
+        for p in range(4):
+            for k in range(4):
+                profile = rounds[k][r][p]
+                write_profile(s, k, p, profile.frequency, profile.step, profile.modulus,
+                              profile.phase)
+        first_hop = s.cursor - 1 + 32
+        for p in range(4):
+            for k in range(4):
+                s.hop(k, first_hop + WINDOW * p, p)
+        s.at(first_hop + WINDOW * 3 + 1)
+    for k in range(4):
+        s.hop(k, s.cursor + WINDOW, 0)
     return finish(s, taps, {"tests": "first word after reset without a hop, hops 32 cycles after "
                                      "the profile write, hops on every cycle on all channels, hops "
                                      "during a packet to another profile, a write to the running "
-                                     "profile taking effect only at the next hop, A >= B and B = 0"})
+                                     "profile taking effect only at the next hop, A >= B and B = 0, "
+                                     "hops to every profile of every channel with lane phases one "
+                                     "count from a turn boundary for quotients, lane carries and "
+                                     "wraps decided by a sum of 0 or -1"})
 
 
 def random_feedback(seed):
@@ -261,7 +288,7 @@ def ring_words(address, count):
 
 @case("top_ring")
 def ring(taps):
-    cycles = 4200
+    cycles = 5700
     s = TopScenario(cycles)
     s.reset(0, 32)
     first = 36
@@ -293,9 +320,16 @@ def ring(taps):
     armed = arm + 1 + 16
     s.trigger(armed - 8)
 
+    # register reads of every ring while it captures, each meeting capture writes
+    s.at(armed + 100)
+    for k in range(4):
+        s.read(k, *ring_words(50 + 10 * k, 2))
+    s.read(reg.ESTIMATOR, *ring_words(90, 2))
+
     # wrap with overrun, a short gap in the feedback valid, then freeze
     s.feedback_gap(armed + 700, armed + 703)
     s.trigger(armed + 1200 - 8)
+    oldest = 1201 % 1024
     s.at(armed + 1230)
     for k in range(4):
         s.read(k, reg.RING_STATUS)
@@ -307,10 +341,17 @@ def ring(taps):
     s.read(reg.ESTIMATOR, reg.FB_STATUS)
     s.read(0, *ring_words(175, 4)).read(reg.ESTIMATOR, *ring_words(175, 4))
 
+    # the oldest word of each bank in every ring: a stuck address bit returns a later word
+    for k in range(4):
+        s.read(k, *ring_words(oldest, 4))
+    s.read(reg.ESTIMATOR, *ring_words(oldest, 4))
+
     return finish(s, taps, {"tests": "ring arm, partial capture and freeze on all rings, register "
                                      "reads colliding with capture writes, re-arm in the port time "
-                                     "of a trigger (arm wins), wrap, count saturation, overrun, "
-                                     "clear while frozen, feedback valid gap"})
+                                     "of a trigger (arm wins), register reads of every ring while "
+                                     "it captures, wrap, count saturation, overrun, clear while "
+                                     "frozen, feedback valid gap, the oldest word of every bank "
+                                     "of every ring after a wrap"})
 
 
 @case("top_overrun")
@@ -344,7 +385,7 @@ def overrun(taps):
 @case("top_iteration")
 def iteration(taps):
     n = 2 * taps
-    cycles = 5750
+    cycles = 6950
     s = TopScenario(cycles)
     s.reset(0, 32)
     first = 36
@@ -372,6 +413,13 @@ def iteration(taps):
     s.read(reg.ESTIMATOR, *ring_words(2, 1), wait=60)
     s.read(reg.ESTIMATOR, reg.EST_STATUS).read(reg.ESTIMATOR, reg.FB_VALID_WORDS)
     s.read(1, reg.SHADOW, n)
+
+    # the same frozen block on every other channel
+    for channel in (3, 0, 2):
+        s.write(reg.ESTIMATOR, reg.EST_CHANNEL, [channel])
+        s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START]).idle(4 + iteration_cycles(6, 3) + 16)
+        s.read(reg.ESTIMATOR, reg.EST_STATUS).read(channel, reg.SHADOW, n)
+    s.write(reg.ESTIMATOR, reg.EST_CHANNEL, [1])
 
     # the longest block, V = 1024 and word offset 0, with an arm, a start and a ring read
     # issued while it runs
@@ -417,10 +465,11 @@ def iteration(taps):
 
     return finish(s, taps, {
         "tests": "block-LMS iterations: empty block (error, one cycle), the smallest block "
-                 "(V = 6, word offset 3) with a feedback ring read waiting behind it, the longest "
-                 "block (V = 1024, word offset 0) with an arm, a start, a commit of another channel "
-                 "and a channel ring read issued while it runs, and a block of 400 gap-free words "
-                 "after a one-word fb_valid gap, with inverted feedback gain (h_0 < 0)",
+                 "(V = 6, word offset 3) with a feedback ring read waiting behind it, repeated on "
+                 "every channel, the longest block (V = 1024, word offset 0) with an arm, a start, "
+                 "a commit of another channel and a channel ring read issued while it runs, and a "
+                 "block of 400 gap-free words after a one-word fb_valid gap, with inverted "
+                 "feedback gain (h_0 < 0)",
         "feedback_path": "gain 0.85 (then -0.85 from the second capture on), delay 14 + 0.3 "
                          "samples, images a2 (0.004, 0.001) a3 (-0.012, 0.002)",
     }, feedback=(1, Switched(), first, cycles))
@@ -428,7 +477,7 @@ def iteration(taps):
 
 @case("top_packets")
 def packets(taps):
-    cycles = 3400
+    cycles = 6700
     s = TopScenario(cycles)
     s.reset(0, 32)
     first = 36
@@ -490,25 +539,44 @@ def packets(taps):
     for c in range(stall + 3, stall + 78):
         s.lines[c].check_in_ready_low = 1
     s.write(reg.TOP, reg.SCRATCH, [0xFEED_0001]).read(reg.TOP, reg.SCRATCH)
+
+    # reads held by a full output queue and drained by single ready pulses, so that a word
+    # leaves the queue in the cycle in which the next one enters it, at every distance
+    for k in range(4):
+        for p in range(4):
+            base = 0x0101_0101 * (4 * k + p + 1)
+            write_profile(s, k, p, (base << 16 | base) & 0xFFFF_FFFF_FFFF, base ^ 0x0F0F_0F0F,
+                          base ^ 0x00FF_00FF, (base << 8 | base) & 0xFFFF_FFFF_FFFF)
+    for gap in range(2, 18):
+        start = s.cursor + 4
+        for c in range(start, start + 64):
+            s.lines[c].cfg_out_ready = 0
+        for c in (start + 40, start + 41, start + 41 + gap):
+            s.lines[c].cfg_out_ready = 1
+        s.at(start).read(gap % 4, reg.profile_register(gap // 4 % 4, 0), 4, wait=64)
     return finish(s, taps, {
         "tests": "packets to every target, invalid op codes, invalid targets, reserved bits, "
-                 "unmapped and write-only addresses, the longest write, back-pressure on cfg_out",
+                 "unmapped and write-only addresses, the longest write, back-pressure on cfg_out, "
+                 "reads drained by single ready pulses at every distance",
         "exact": "cfg_out words and their order, DAC words, cfg_in_ready low where marked; "
                  "the timing of cfg_out words is not checked",
     })
 
 
 @case("top_resets")
-def resets(taps):
+def resets(taps, test_mode=False):
     n = 2 * taps
     cycles = 2000
     s = TopScenario(cycles)
     s.reset(0, 32)
-    first = 36
+
+    # the first transfer is taken at t0 + 4, or t0 + 2 with the synchronizers bypassed
+    release = 2 if test_mode else 4
+    first = 32 + release
     for k in range(4):
         s.samples(k, 0, cycles, Multitone(700 + k, 25000).word)
     s.feedback(0, cycles, random_feedback(710))
-    for c in range(3, 36):
+    for c in range(3, first):
         s.lines[c].check_in_ready_low = 1
 
     # first cycle after the power-up reset: a packet, samples and a hop
@@ -529,11 +597,11 @@ def resets(taps):
     s.at(running + 100).words([header(OP_WRITE, 1, reg.SHADOW, 5), 11, 22])
     tx_reset = s.cursor
     tx_end = s.reset(tx_reset, 32)
-    for c in range(tx_reset + 3, tx_end + 4):
+    for c in range(tx_reset + 3, tx_end + release):
         s.lines[c].check_in_ready_low = 1
 
     # first cycle after it: a read, and samples at phase 0 with no hop
-    s.at(tx_end + 4).read(reg.TOP, reg.SCRATCH)
+    s.at(tx_end + release).read(reg.TOP, reg.SCRATCH)
     s.read(0, reg.profile_register(1, reg.FREQ_LO), 4).read(0, reg.ACTIVE, n)
     s.read(reg.ESTIMATOR, reg.EST_STATUS, 7).read(reg.ESTIMATOR, reg.FB_STATUS, 2)
     s.read(1, reg.RING_STATUS).read(1, reg.SHADOW, 1)
@@ -549,16 +617,29 @@ def resets(taps):
     # both resets together, then the first cycle after them
     both = s.cursor + 20
     both_end = s.reset(both, 32)
-    for c in range(both + 3, both_end + 4):
+    for c in range(both + 3, both_end + release):
         s.lines[c].check_in_ready_low = 1
-    s.hop(1, both_end + 4, 1)
-    s.at(both_end + 4).write(0, reg.SHADOW, [300]).write(0, reg.COMMIT, [1]).idle(24)
+    s.hop(1, both_end + release, 1)
+    s.at(both_end + release).write(0, reg.SHADOW, [300]).write(0, reg.COMMIT, [1]).idle(24)
     s.read(0, reg.ACTIVE).read(reg.ESTIMATOR, reg.EST_H_0).read(reg.TOP, reg.SCRATCH)
-    return finish(s, taps, {
+    info = {
         "tests": "power-up reset, clk_tx reset alone at 32 cycles during an iteration and a packet, "
                  "clk_rx reset alone, both together, and an access in the first cycle after each",
         "tx_resets": f"0 32; {tx_reset} 32; {both} 32",
         "rx_resets": f"{rx_alone} 4; {both} 4",
         "rx_reset_note": "the testbench applies rst_rx_n itself for the given clk_rx cycles, "
                          "starting at the given clk_tx edge, and checks the pass-through",
-    })
+    }
+    if test_mode:
+        info["tests"] = ("the resets of top_resets with test_mode high and scan_en low, so the "
+                         "synchronizers are bypassed and every clock gate is held open")
+        info["test_mode"] = 1
+        info["depends"] = ("with test_mode high every reset is released two edges of its clock "
+                           "earlier: the first clk_tx transfer at t0+2, the first clk_rx word "
+                           "passed at r0 and rxp_out_valid high first after r0+1")
+    return finish(s, taps, info, test_mode=test_mode)
+
+
+@case("top_test_mode")
+def test_mode_resets(taps):
+    return resets(taps, test_mode=True)

@@ -15,11 +15,11 @@ def variants(fixed_ring_delay=False):
     return list(VARIANTS)
 
 
-def run_top(taps, lines, fixed_ring_delay=False):
+def run_top(taps, lines, fixed_ring_delay=False, test_mode=False):
     results = []
     models = []
     for timing in variants(fixed_ring_delay):
-        model = TopModel(taps, lines, timing)
+        model = TopModel(taps, lines, timing, test_mode)
         try:
             results.append(model.run())
         except Ambiguous as error:

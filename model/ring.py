@@ -90,8 +90,13 @@ class CaptureRing:
         if edge in self.estimator_reads:
             address, tag = self.estimator_reads.pop(edge)
             if written_bank == (address & 3):
-                raise Ambiguous(f"estimator read of ring word {address} meets a capture write at edge {edge}")
-            served.append((tag, self._word(address)))
+                # the read is made in the next cycle, when the capture has moved on
+                if edge + 1 in self.estimator_reads:
+                    raise Ambiguous(f"estimator read of ring word {address} waits at edge {edge} "
+                                    "for a bank that the next estimator read needs")
+                self.estimator_reads[edge + 1] = (address, tag)
+            else:
+                served.append((tag, self._word(address)))
         elif self.register_reads:
             earliest, address, tag = self.register_reads[0]
             if earliest <= edge and written_bank != (address & 3):

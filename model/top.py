@@ -25,10 +25,11 @@ class TopStim:
 
 
 class TopModel:
-    def __init__(self, taps, stim, timing=NOMINAL):
+    def __init__(self, taps, stim, timing=NOMINAL, test_mode=False):
         self.taps = taps
         self.stim = stim
         self.timing = timing
+        self.test_mode = test_mode
         self.channels = [ChannelModel(taps, timing) for _ in range(CHANNELS)]
         # the estimator is reset with the channels, so readback lost in a reset is never seen
         for channel in self.channels:
@@ -64,14 +65,15 @@ class TopModel:
         c = self.edge
         stim = self.stim[c]
 
-        # reset synchronizer, distribution register and the top's own reset register
+        # reset synchronizer, distribution register and the top's own reset register, with
+        # test_mode taking the pin around the synchronizer
         if not stim.rst_tx_n:
             self.synchronizer = [0, 0]
         reset_port = self.distribution
         in_reset = self.reset_pending
         self.reset_pending = None if reset_port is None else (0 if reset_port else 1)
         in_reset = 1 if in_reset is None else in_reset
-        self.distribution = self.synchronizer[1]
+        self.distribution = stim.rst_tx_n if self.test_mode else self.synchronizer[1]
         if stim.rst_tx_n:
             self.synchronizer = [1, self.synchronizer[0]]
         was_in_reset = getattr(self, "was_in_reset", 1)

@@ -7,7 +7,10 @@ from model.estimator import Setting, iteration_cycles, update
 from model.fixed import pack_lanes, unpack_lanes
 from model.mixer import mix
 from model.nco import NcoLoop, Profile, derived_terms
+from model.boundary import BELOW, CROSSED, KINDS, trajectory
 from model.ring import CaptureRing
+from model.scenario import TopScenario
+from model.top import TopModel
 from model.sincos import TABLE, sine_cosine, sine_quarter
 
 
@@ -151,6 +154,58 @@ def test_ring_wrap_overrun_and_arm_priority():
     ring.tick(1025)
     assert ring.overrun and ring.frozen and ring.write_pointer == 1
     assert ring.status() == 0x0001_4007
+
+
+def test_estimator_read_meeting_a_capture_waits_one_cycle():
+    ring = CaptureRing(write_delay=1)
+    for c in range(8):
+        ring.present(c, 100 + c, arm=c == 0, trigger=False)
+        ring.tick(c + 1)
+    ring.request_estimator_read(9, 4, "same bank")
+    ring.request_estimator_read(12, 2, "other bank")
+    ring.present(8, 108, False, False)
+    assert ring.tick(9) == []
+    assert ring.tick(10) == [("same bank", 104)]
+    ring.present(11, 111, False, False)
+    assert ring.tick(12) == [("other bank", 102)]
+
+
+def test_estimator_read_of_the_word_being_written():
+    ring = CaptureRing(write_delay=1)
+    ring.present(0, 7, arm=True, trigger=False)
+    ring.request_estimator_read(1, 0, "own word")
+    assert ring.tick(1) == []
+    assert ring.tick(2) == [("own word", 7)]
+
+
+# phases placed on a turn boundary
+
+def test_boundary_kinds_place_one_lane():
+    import random
+    generator = random.Random(5)
+    for kind in KINDS:
+        for _ in range(20):
+            profile = kind(generator)
+            _, rows = trajectory(profile.frequency, profile.step, profile.modulus, 12)
+            lanes = [(lane + profile.phase) % 2**48 for _, phases, _ in rows for lane in phases]
+            assert CROSSED in lanes or BELOW in lanes
+
+
+# top reset release
+
+def release_edge(test_mode):
+    s = TopScenario(60)
+    s.reset(0, 32)
+    model = TopModel(3, s.lines, test_mode=test_mode)
+    for c in range(60):
+        model.step()
+        if not model.reset_pending and c >= 32:
+            return c
+
+
+def test_test_mode_bypasses_the_synchronizer():
+    assert release_edge(False) == 32 + 3
+    assert release_edge(True) == 32 + 1
 
 
 # channel timing
