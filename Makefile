@@ -5,6 +5,7 @@ include tools/flow.mk
 
 # project checks and continuous integration
 -include tools/checks.mk
+-include tools/sim.mk
 -include tools/ci.mk
 
 # targets of the top level

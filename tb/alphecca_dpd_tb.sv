@@ -98,6 +98,7 @@ module alphecca_dpd_tb;
   passthrough_checker u_passthrough (
     .clk_rx(clk_rx),
     .reset_requests(rx_reset_requests),
+    .test_mode(test_mode),
     .reset_length(rx_reset_length),
     .rst_rx_n(rst_rx_n),
     .rxp_in_valid(rxp_in_valid),
@@ -162,10 +163,15 @@ module alphecca_dpd_tb;
     bit is_data;
     int target;
     int address;
+    int issued;
   } label_t;
   label_t labels [$];
   int parse_left = 0;
   logic [31:0] parse_header = '0;
+  int arm_edge = -1;
+  int trigger_line = -1;
+  int ring_words_read = 0;
+  int ring_older_words = 0;
   logic [31:0] est_status = '0;
   int est_status_reads = 0;
   int finished_cycles [$];
@@ -282,7 +288,7 @@ module alphecca_dpd_tb;
       report($sformatf("case %s: %0d responses, info gives %s", name, response_count, info["responses"]));
   endfunction
 
-  // directed run: reset values, identification, first-cycle access, four-state outputs
+  // directed run reset_values
   int cursor = 0;
 
   function automatic void send_word(logic [31:0] word);
@@ -294,6 +300,13 @@ module alphecca_dpd_tb;
   function automatic void expect_word(logic [31:0] word);
     response[response_count] = {4'h0, word};
     response_count++;
+  endfunction
+
+  function automatic void expect_ring(int count);
+    for (int index = 0; index < count; index++) begin
+      response[response_count] = {4'h1, 32'h0};
+      response_count++;
+    end
   endfunction
 
   function automatic void read_packet(int target, int address, int count);
@@ -319,7 +332,7 @@ module alphecca_dpd_tb;
     responses_due[line] = response_count;
   endfunction
 
-  // every channel's identification, ring state, profile 0 and coefficients, and the whole map of the outer two
+  // identification, ring state, profile 0 and coefficients of every channel, all profiles of two
   function automatic void read_reset_values();
     logic [31:0] channel_id;
     int profiles;
@@ -364,7 +377,7 @@ module alphecca_dpd_tb;
 
     random_state = seed_state(11);
     queued = 1'b1;
-    line_count = 3200;
+    line_count = 5300;
     response_count = 0;
     idle_line = '0;
     idle_line[631] = 1'b1;
@@ -389,13 +402,19 @@ module alphecca_dpd_tb;
         stim[line][132*channel +: 128] = word;
         stim[line][132*channel + 131] = random_state[13:11] != 3'd0;
       end
+    for (int line = 0; line < line_count - 40; line++) begin
+      random_state = advance(random_state);
+      stim[line][591:528] = random_state;
+      random_state = advance(random_state);
+      stim[line][629] = random_state[2:0] != 3'd0;
+    end
 
     // resets: together from the start, tx alone, rx alone, together again
     tx_reset_lines(0);
-    tx_reset_lines(2100);
-    rx_reset_at[2500] = 1'b1;
-    tx_reset_lines(2800);
-    rx_reset_at[2800] = 1'b1;
+    tx_reset_lines(4000);
+    rx_reset_at[4600] = 1'b1;
+    tx_reset_lines(4900);
+    rx_reset_at[4900] = 1'b1;
 
     // first cycle after the first reset
     for (int channel = 0; channel < 4; channel++) begin
@@ -468,43 +487,97 @@ module alphecca_dpd_tb;
     read_packet(5, 16'h002, 1);
     expect_word(32'h0);
 
-    mark_responses_due(2100);
+    // headers answered by their status alone, back to back
+    for (int index = 0; index < 8; index++) begin
+      send_word({index[0] ? 2'b11 : 2'b00, 3'(index), 3'(index), 8'(index * 37), 16'(index)});
+      expect_word(packet_status(index[0] ? 2'b11 : 2'b00, index, index * 37 + 1, 8'h01));
+    end
+    for (int index = 0; index < 4; index++) begin
+      send_word(packet_header(OP_READ, 6 + index % 2, index + 1, 16'h0010 * index));
+      expect_word(packet_status(OP_READ, 6 + index % 2, index + 1, 8'h02));
+    end
+
+    // arm every ring, capture past a wrap, freeze and read back
+    write_packet(4, 16'h001, 1);
+    send_word(32'h0000_0002);
+    write_done(4, 1);
+    cursor = 1700;
+    for (int target = 0; target <= 4; target++) begin
+      read_packet(target, 16'h800, target == 4 ? 8 : 16);
+      expect_ring(target == 4 ? 8 : 16);
+    end
+    trigger_line = 2800;
+    stim[trigger_line][630] = 1'b1;
+    cursor = trigger_line + 30;
+    for (int target = 0; target < 4; target++) begin
+      read_packet(target, 16'h001, 1);
+      expect_ring(1);
+      read_packet(target, 16'h800, (target == 0 || target == 3) ? 32 : 16);
+      expect_ring((target == 0 || target == 3) ? 32 : 16);
+    end
+    read_packet(4, 16'h009, 2);
+    expect_ring(2);
+    read_packet(4, 16'h800, 16);
+    expect_ring(16);
+    mark_responses_due(4000);
 
     // after the tx reset alone
     for (int channel = 0; channel < 4; channel++)
-      stim[2136][132*channel + 131] = 1'b1;
-    cursor = 2136;
-    must_accept[2136] = 1'b1;
+      stim[4036][132*channel + 131] = 1'b1;
+    cursor = 4036;
+    must_accept[4036] = 1'b1;
+    write_packet(0, 16'h020, 6);
+    for (int index = 0; index < 6; index++)
+      send_word(32'h0000_0101 * (index + 1));
+    write_done(0, 6);
+    read_packet(0, 16'h020, 6);
+    for (int index = 0; index < 6; index++)
+      expect_word(index < 2 * dpd_pkg::TAPS ? 32'h0000_0101 * (index + 1) : 32'h0);
+    read_packet(4, 16'h002, 1);
+    expect_word(32'h0);
     read_packet(5, 16'h001, 1);
     expect_word(32'h0);
     read_packet(0, 16'h100, 7);
     for (int field = 0; field < 7; field++)
       expect_word(field == 3 ? 32'h1 : 32'h0);
-    read_packet(0, 16'h020, 2);
-    expect_word(32'h0);
-    expect_word(32'h0);
     read_packet(4, 16'h006, 3);
     expect_word(32'h400);
     expect_word(32'h0);
     expect_word(32'h0);
 
+    // rings disarmed, their words kept
+    for (int target = 0; target < 4; target++) begin
+      read_packet(target, 16'h001, 1);
+      expect_word(32'h0);
+    end
+    read_packet(4, 16'h009, 2);
+    expect_word(32'h0);
+    expect_word(32'h0);
+    read_packet(0, 16'h800, 8);
+    expect_ring(8);
+    read_packet(4, 16'h800, 4);
+    expect_ring(4);
+
     // register traffic across the rx reset alone
-    cursor = 2490;
+    cursor = 4590;
     write_packet(5, 16'h001, 1);
     send_word(32'h0F0F_3C3C);
     write_done(5, 1);
     read_packet(5, 16'h001, 1);
     expect_word(32'h0F0F_3C3C);
 
-    mark_responses_due(2800);
+    mark_responses_due(4900);
 
     // after both resets together
-    cursor = 2836;
-    must_accept[2836] = 1'b1;
+    cursor = 4936;
+    must_accept[4936] = 1'b1;
     read_packet(4, 16'h000, 1);
     expect_word(32'h4450_4200 + 32'(dpd_pkg::TAPS));
     read_packet(5, 16'h001, 1);
     expect_word(32'h0);
+    read_packet(0, 16'h020, 8);
+    for (int index = 0; index < 8; index++)
+      expect_word(32'h0);
 
     // DAC words: phase 0 and zero coefficients hold from every reset on
     released = 1'b0;
@@ -534,23 +607,26 @@ module alphecca_dpd_tb;
     label_t label;
     int count;
     if (parse_left > 0) begin
+      if (parse_header[31:30] == OP_WRITE && parse_header[29:24] == 6'b100_000
+          && 16'(int'(parse_header[15:0]) + int'(parse_header[23:16]) + 1 - parse_left) == 16'h0001 && word[1])
+        arm_edge = edge_index;
       parse_left--;
       if (parse_left == 0) begin
-        label = '{0, int'(parse_header[29:27]), int'(parse_header[15:0])};
+        label = '{0, int'(parse_header[29:27]), int'(parse_header[15:0]), edge_index};
         labels.push_back(label);
       end
       return;
     end
     parse_header = word;
     count = int'(word[23:16]) + 1;
-    label = '{0, int'(word[29:27]), int'(word[15:0])};
+    label = '{0, int'(word[29:27]), int'(word[15:0]), edge_index};
     if (word[31:30] == OP_WRITE)
       parse_left = count;
     else if (word[31:30] == OP_READ) begin
       labels.push_back(label);
       if (word[29:27] <= 3'd5 && word[26:24] == 3'b000)
         for (int index = 0; index < count; index++) begin
-          label = '{1, int'(word[29:27]), int'(word[15:0]) + index};
+          label = '{1, int'(word[29:27]), 16'(int'(word[15:0]) + index), edge_index};
           labels.push_back(label);
         end
     end else
@@ -563,19 +639,86 @@ module alphecca_dpd_tb;
     return $sformatf("status of a packet to target %0d address 0x%03h", label.target, label.address);
   endfunction
 
+  // ring contents follow from the arm's acceptance edge, which is known only at run time. The
+  // directed run captures at phase 0 with zero coefficients, so each ring word is its sample's DAC word.
+  function automatic logic [31:0] ring_half(int target, int port_time, bit upper);
+    logic [63:0] word;
+    if (target == 4)
+      word = stim[port_time][629] ? stim[port_time][591:528] : 64'h0;
+    else if (stim[port_time][132*target + 131])
+      word = dac_at_phase_zero(stim[port_time][132*target +: 128]);
+    else
+      word = 64'h0;
+    return upper ? word[63:32] : word[31:0];
+  endfunction
+
+  // a read of a capturing ring may see an address's latest write or the one before it while that
+  // write lands between the read's header and its answer, so either word passes then.
+  function automatic bit ring_matches(label_t label, logic [31:0] word, output logic [31:0] expected);
+    int first;
+    int newest;
+    int written;
+    int pointer;
+    int latest;
+    int port_time;
+    int gap_free;
+    if (arm_edge < 0 || trigger_line < arm_edge + 9) begin
+      report($sformatf("the arm was accepted at edge %0d, too late for the trigger at %0d", arm_edge, trigger_line));
+      expected = 32'hxxxx_xxxx;
+      return 1'b0;
+    end
+    first = arm_edge + 16;
+    newest = trigger_line + 8;
+    written = newest - first + 1;
+    pointer = written % 1024;
+    if (label.address < 16'h800) begin
+      if (label.issued <= newest + 8)
+        report("a ring status read was issued before the rings froze");
+      if (label.address == 16'h00A) begin
+        gap_free = 0;
+        while (gap_free < written && gap_free < 1024 && stim[newest - gap_free][629])
+          gap_free++;
+        expected = 32'(gap_free);
+      end else
+        expected = {6'b0, 10'(pointer), 1'b0, 11'(written > 1024 ? 1024 : written), 1'b0, written > 1024, 2'b11};
+      return word === expected;
+    end
+    ring_words_read++;
+    latest = edge_index < newest ? edge_index : newest;
+    port_time = first + (label.address - 16'h800) / 2;
+    if (port_time > latest) begin
+      report($sformatf("ring address read at edge %0d before it was written", edge_index));
+      expected = 32'hxxxx_xxxx;
+      return 1'b0;
+    end
+    port_time = port_time + (latest - port_time) / 1024 * 1024;
+    expected = ring_half(label.target, port_time, label.address[0]);
+    if (word === expected)
+      return 1'b1;
+    if (port_time > label.issued - 40 && port_time - 1024 >= first
+        && word === ring_half(label.target, port_time - 1024, label.address[0])) begin
+      ring_older_words++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void take_response(logic [31:0] word);
     label_t label;
     string where;
-    label = '{0, -1, 0};
+    logic [31:0] expected;
+    label = '{0, -1, 0, 0};
     if (labels.size() > 0)
       label = labels.pop_front();
     where = label.target < 0 ? "a word no packet asked for" : label_text(label);
     if (responses_seen >= response_count)
       report($sformatf("cfg_out word %0d (%s) is %h, beyond the %0d expected", responses_seen, where, word,
                        response_count));
-    else if (word !== response[responses_seen][31:0])
-      report($sformatf("cfg_out word %0d (%s) is %h, expected %h", responses_seen, where, word,
-                       response[responses_seen][31:0]));
+    else begin
+      expected = response[responses_seen][31:0];
+      if (response[responses_seen][32] ? !ring_matches(label, word, expected) : word !== expected)
+        report($sformatf("cfg_out word %0d (%s) is %h, expected %h", responses_seen, where, word, expected));
+    end
     if (label.is_data && label.target == 4 && label.address == 2) begin
       est_status = word;
       est_status_reads++;
@@ -666,7 +809,7 @@ module alphecca_dpd_tb;
       end
       low_run = 0;
     end
-    quiet = (!rst_tx_n && low_run >= 5) || (rst_tx_n && release_edge >= 0 && c <= release_edge + 3);
+    quiet = (!rst_tx_n && low_run >= 5) || (rst_tx_n && release_edge >= 0 && c <= release_edge + (test_mode ? 1 : 3));
 
     // four-state outputs
     if (judged) begin
@@ -868,6 +1011,8 @@ module alphecca_dpd_tb;
       queued = backpressure;
       ready_state = seed_state(seed + 3);
       load_case(folder, test_name);
+      if (info.exists("test_mode"))
+        test_mode = 1'(info_number("test_mode", 0));
       idle_line = '0;
       idle_line[631] = line_count > 0 ? stim[line_count - 1][631] : 1'b1;
       idle_line[627] = 1'b1;
@@ -910,11 +1055,15 @@ module alphecca_dpd_tb;
     if (figures)
       print_figures();
 
-    if (!backpressure && info_number("checked_dac_lines", lines_checked + lines_skipped) != lines_checked + lines_skipped)
+    if (!backpressure
+        && info_number("checked_dac_lines", lines_checked + lines_skipped) != lines_checked + lines_skipped)
       report($sformatf("%0d DAC lines checked or skipped, the case checks %s", lines_checked + lines_skipped,
                        info["checked_dac_lines"]));
     $display("%s: %0d edges, %0d DAC lines and %0d cfg_out words compared, %0d pass-through words, %0d rx resets",
              test_name, edge_index, lines_checked, responses_seen, rx_words_checked, rx_resets_applied);
+    if (trigger_line >= 0)
+      $display("%s: rings armed at edge %0d and frozen at edge %0d, %0d ring words read, %0d older words accepted",
+               test_name, arm_edge, trigger_line, ring_words_read, ring_older_words);
     if (queued)
       $display("%s: cfg_out held by cfg_out_ready on %0d edges, cfg_in refused on %0d edges, up to %0d words queued",
                test_name, stalled_edges, refused_edges, deepest_queue);

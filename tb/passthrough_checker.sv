@@ -2,6 +2,7 @@ module passthrough_checker (
   input  logic         clk_rx,
   input  int           reset_requests,
   input  int           reset_length,
+  input  logic         test_mode,
   output logic         rst_rx_n,
   output logic         rxp_in_valid,
   output logic [511:0] rxp_in_data,
@@ -110,7 +111,7 @@ module passthrough_checker (
     // low from the edge after the reset's first edge, the word presented at r0+2 passed first
     if (!rst_rx_n)
       window = edge_count > fall_edge ? ZERO : STRICT;
-    else if (release_seen && edge_count <= release_edge + 3)
+    else if (release_seen && edge_count <= release_edge + (test_mode ? 1 : 3))
       window = ZERO;
     else
       window = STRICT;
