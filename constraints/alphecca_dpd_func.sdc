@@ -66,9 +66,10 @@ set_output_delay {*}$rx -max 375 $rx_out
 set_output_delay {*}$rx -min 0 $rx_out
 
 # scan ports
-# Chains 0 to 43 are clk_tx and 44 and 45 clk_rx. With scan_en held at 0 these
-# paths carry nothing, but they stay timed at a third of the period so that no
-# endpoint is left open.
+# With scan_en held at 0 these ports carry nothing, and chains 24 to 39 run
+# about 300 um from their partition to the west edge. They get a tenth of the
+# period outside, which leaves most of it to the wire. Chains 44 and 45 are
+# clk_rx.
 set tx_scan_in {}
 set tx_scan_out {}
 for {set chain 0} {$chain < 44} {incr chain} {
@@ -78,21 +79,24 @@ for {set chain 0} {$chain < 44} {incr chain} {
 set rx_scan_in [get_ports {scan_in[44] scan_in[45]}]
 set rx_scan_out [get_ports {scan_out[44] scan_out[45]}]
 
-set_input_delay {*}$tx -max 236 $tx_scan_in
+set_input_delay {*}$tx -max 71 $tx_scan_in
 set_input_delay {*}$tx -min 0 $tx_scan_in
-set_output_delay {*}$tx -max 236 $tx_scan_out
+set_output_delay {*}$tx -max 71 $tx_scan_out
 set_output_delay {*}$tx -min 0 $tx_scan_out
 
-set_input_delay {*}$rx -max 277 $rx_scan_in
+set_input_delay {*}$rx -max 83 $rx_scan_in
 set_input_delay {*}$rx -min 0 $rx_scan_in
-set_output_delay {*}$rx -max 277 $rx_scan_out
+set_output_delay {*}$rx -max 83 $rx_scan_out
 set_output_delay {*}$rx -min 0 $rx_scan_out
 
 # resets
-# rst_tx_n and rst_rx_n are asynchronous. They clear the first two stages of
-# their reset synchronizers, so only the wire to those stages is bounded, at
-# one period of the domain, and removal is left to the synchronizer.
-set_max_delay 709 -ignore_clock_latency -from [get_ports rst_tx_n]
+# rst_tx_n and rst_rx_n are asynchronous. Only their wire to the two stages
+# of each reset synchronizer is bounded, at one period of the domain. The
+# assertion that passes on through the stages' set and clear arcs reaches the
+# reset registers at no set time, and removal is left to the synchronizer.
+set_max_delay 709 -ignore_clock_latency -from [get_ports rst_tx_n] \
+    -to [get_pins {u_reset.u_tx_sync.u_first/RESETN u_reset.u_tx_sync.u_second/SETN}]
 set_false_path -hold -from [get_ports rst_tx_n]
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_rx_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_rx_n] \
+    -to [get_pins {u_reset.u_rx_sync.u_first/RESETN u_reset.u_rx_sync.u_second/SETN}]
 set_false_path -hold -from [get_ports rst_rx_n]

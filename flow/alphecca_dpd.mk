@@ -1,7 +1,11 @@
 top := alphecca_dpd
 top_blocks := dpd_channel dpd_estimator
+LEVELS += $(top)
+
+# every stage of the top reads the partitions' views
+build/$(top)/%: export BLOCKS = $(top_blocks)
 top_views := $(foreach block,$(top_blocks),build/$(block)/views/$(block).lef $(foreach corner,SS TT FF,build/$(block)/views/$(block)_$(corner).lib))
-top_gds := $(foreach block,$(top_blocks),build/$(block)/final.gds)
+top_gds := $(foreach block,$(top_blocks),build/$(block)/views/$(block).gds)
 
 # the top reads the partitions' abstracts and timing views from synthesis on
 build/$(top)/synth.stamp: $(top_views)

@@ -1,13 +1,5 @@
 # partitions
 set block_names {dpd_channel dpd_estimator}
-set block_lefs {}
-set block_libs {SS {} TT {} FF {}}
-foreach name $block_names {
-  lappend block_lefs build/$name/views/$name.lef
-  foreach corner {SS TT FF} {
-    dict lappend block_libs $corner build/$name/views/${name}_$corner.lib
-  }
-}
 
 # outline
 # The die follows from the partitions' abstracts: one row of four channels
@@ -24,6 +16,7 @@ set core_margin 1.08
 # keep-out around the partitions, also the tap halo
 set sram_master fakeram_256x64
 set sram_halo 1.08
+set sram_channel 1.08
 
 # power grid
 # M7 straps at this pitch drop onto the partitions' M6 pins. Every column
@@ -49,6 +42,7 @@ set slvt_spare 20
 
 # placement
 set place_density_addon 0.10
+set place_padding 1
 set place_utilization_max 0.70
 set setup_margin 10
 
@@ -61,4 +55,5 @@ set hold_margin 10
 
 # routing
 set route_layers M2-M7
-set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.15}
+set route_clock_layers M4-M7
+set route_adjustments {M2 0.15 M3 0.0 M4 0.15 M5 0.0 M6 0.15 M7 0.0}

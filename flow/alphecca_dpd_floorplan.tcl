@@ -46,9 +46,13 @@ set die_width [expr {$estimator_x + $estimator_width + $floorplan_east_strip + $
 set die_height [expr {$partition_y + $partition_height + $floorplan_north_band + $core_margin}]
 
 # The width is taken in 8 nm steps so that width / 1.6 stays on the 1 nm grid.
-# Height that the ratio adds over the bands goes to the north band.
+# Height that the ratio adds goes to the north band, and width that it adds
+# is split between the west and east strips, which keeps the row centred.
+set row_width $die_width
 set die_width [snap_up [expr {max($die_width, $floorplan_aspect * $die_height)}] 0.008]
 set die_height [expr {round($die_width / $floorplan_aspect * 1000) / 1000.0}]
+set partition_x [expr {$partition_x + floor(($die_width - $row_width) / 2 / 0.192) * 0.192}]
+set estimator_x [expr {$partition_x + 4 * $column_pitch}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -67,29 +71,25 @@ foreach inst [concat $channels [list $estimator]] {
     $inst setPlacementStatus FIRM
 }
 
-# pass-through stages
-# Stage 1 is held in the south band beside rxp_in and stage 2 in the north
-# band beside rxp_out, so that only the straight M7 run lies between them.
-proc band_region {name box pattern} {
-    set block [ord::get_db_block]
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
-    set group [odb::dbGroup_create $region $name]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr members
+# plain channels
+# The channels between partitions take wires only, so their rows go. Repair
+# would otherwise put repeaters there and pull the pass-through and the band
+# nets into them.
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+set channel_boxes {}
+foreach left [lrange $channels 0 end] right [concat [lrange $channels 1 end] [list $estimator]] {
+    lappend channel_boxes [list [[$left getBBox] xMax] [[$left getBBox] yMin] [[$right getBBox] xMin] [[$left getBBox] yMax]]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach channel $channel_boxes {
+        lassign $channel left low right high
+        if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMax] > $low && [$box yMin] < $high} {
+            odb::dbRow_destroy $row
+            break
         }
     }
-    if {$members != 513} {
-        error "floorplan: $name holds $members registers, not 513"
-    }
 }
-set core_right [expr {$die_width - $core_margin}]
-set core_top [expr {$die_height - $core_margin}]
-band_region rx_stage1 [list $core_margin $core_margin $core_right [expr {$partition_y - $sram_halo}]] {u_rx_passthrough.south_*}
-band_region rx_stage2 [list $core_margin [expr {$partition_y + $partition_height + $sram_halo}] $core_right $core_top] {u_rx_passthrough.rxp_out_*}
 
 # port pins
 set taken {}
@@ -189,7 +189,8 @@ foreach name $lanes {
 # pass-through bus
 # Bit i of rxp_in and rxp_out share one M7 track, so the wire between the two
 # stages runs straight over the partitions. The bits are spread over the gaps
-# between the M7 supply straps, four tracks apart.
+# between the M7 supply straps, ten to a gap and four tracks apart, and the
+# bus is centred to keep the fan-out of rxp_in_valid short.
 set straps {}
 foreach offset [list $supply_vdd_offset $supply_vss_offset] {
     set x [expr {$partition_x + $offset - ceil(($partition_x + $offset - $core_margin) / $supply_pitch) * $supply_pitch}]
@@ -198,20 +199,54 @@ foreach offset [list $supply_vdd_offset $supply_vss_offset] {
     }
 }
 set straps [lsort -real $straps]
-set bits [list rxp_in_valid]
-for {set bit 0} {$bit < 512} {incr bit} { lappend bits "rxp_in_data\[$bit\]" }
+set bits {}
+for {set bit 0} {$bit < 512} {incr bit} {
+    if {$bit == 256} { lappend bits rxp_in_valid }
+    lappend bits "rxp_in_data\[$bit\]"
+}
 set gaps [expr {[llength $straps] - 1}]
-set per_gap [expr {int(ceil(double([llength $bits]) / $gaps))}]
+set per_gap [expr {max(10, int(ceil(double([llength $bits]) / $gaps)))}]
+set first_gap [expr {($gaps - int(ceil(double([llength $bits]) / $per_gap))) / 2}]
 set spacing [expr {4 * 0.064}]
 set index 0
+set bus_xs {}
 foreach name $bits {
-    set gap [expr {$index / $per_gap}]
+    set gap [expr {$first_gap + $index / $per_gap}]
     set centre [expr {([lindex $straps $gap] + [lindex $straps $gap+1]) / 2}]
     set x [on_track [expr {$centre + ($index % $per_gap - ($per_gap - 1) / 2.0) * $spacing}] 0.016 0.064]
     place_port $name M7 $x 0
     place_port [string map {rxp_in rxp_out} $name] M7 $x $die_height
+    lappend bus_xs $x
     incr index
 }
+
+# pass-through stages
+# Stage 1 is held in the rows along the south edge under the rxp_in pins and
+# stage 2 along the north edge under rxp_out, so that only the straight M7
+# run lies between them. Other cells keep out of these strips, so they are
+# only as tall as the registers need.
+proc band_region {name box pattern} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members != 513} {
+        error "floorplan: $name holds $members registers, not 513"
+    }
+}
+set bus_xs [lsort -real $bus_xs]
+set bus_left [expr {[lindex $bus_xs 0] - 5.0}]
+set bus_right [expr {[lindex $bus_xs end] + 5.0}]
+set strip 2.16
+band_region rx_stage1 [list $bus_left $core_margin $bus_right [expr {$core_margin + $strip}]] {u_rx_passthrough.south_*}
+band_region rx_stage2 [list $bus_left [expr {$die_height - $core_margin - $strip}] $bus_right [expr {$die_height - $core_margin}]] {u_rx_passthrough.rxp_out_*}
 
 # reset and scan
 # The west pins stand beside the north band, except the clk_rx reset and scan

@@ -31,24 +31,40 @@ proc ungated_leaf {net} {
   }
 }
 
+# each SRAM gets a buffer of its own beside its clock pin, a sibling of the nearest ungated leaf
+# buffer, so that it is clocked as the registers of that leaf are
+set index 0
 foreach {pin root} $sram_clocks {
   lassign [$pin getAvgXY] found x y
   set best ""
   set distance 1e18
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set leaf [[$inst findITerm CLK] getNet]
-    if {$leaf eq "NULL"} continue
-    lassign [$inst getLocation] fx fy
-    set gap [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$gap < $distance && [ungated_leaf $leaf]} {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set output [$inst findITerm Y]
+    set leaf [$output getNet]
+    if {$leaf eq "NULL" || ![string match clknet_leaf* [$leaf getName]] || ![ungated_leaf $leaf]} continue
+    lassign [$inst getLocation] bx by
+    set gap [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$gap < $distance} {
       set distance $gap
-      set best $leaf
+      set best $inst
     }
   }
-  $pin connect $best
-  puts "cts: [[$pin getInst] getName] clocked from [$best getName]"
+  set branch [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
+  [$buffer findITerm A] connect $branch
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {$x - round(2.0 * [$block getDbUnitsPerMicron])}] $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$pin getInst] getName] clocked beside [$best getName] from [$branch getName]"
+  incr index
 }
+global_connect
+detailed_placement
 
 # port budgets follow the tree from here on
 set_propagated_clock [all_clocks]

@@ -29,23 +29,34 @@ foreach inst $srams {
   $inst setPlacementStatus FIRM
   set sram_y [expr {$sram_y + $sram_pitch}]
 }
-set column_left [expr {$sram_x - $sram_halo}]
+set column_left [expr {$sram_x - $sram_channel}]
 
-# keep-out beside the column
-odb::dbBlockage_create $block [um $column_left] [um $core_margin] [um $sram_x] [um $core_top]
+# keep-out beside each SRAM, a channel for its pins and the buses along the column
+foreach inst $srams {
+  set low [expr {[lindex [$inst getLocation] 1] / double($dbu) - $sram_halo}]
+  odb::dbBlockage_create $block [um $column_left] [um $low] [um $sram_x] [um [expr {$low + $sram_height + 2 * $sram_halo}]]
+}
 
-# pins: every signal on the north edge but the dac words on the south edge
-set_io_pin_constraint -pin_names [get_ports {smp_*}] -region top:1.08-49.68
-set_io_pin_constraint -pin_names [get_ports {hop_* rst_n clk_tx scan_* test_mode}] -region top:49.68-57.24
-set_io_pin_constraint -pin_names [get_ports {reg_req_* reg_rsp_*}] -region top:57.24-70.20
-set_io_pin_constraint -pin_names [get_ports {est_* rb_*}] -region top:70.20-89.64
-set_io_pin_constraint -pin_names [get_ports {dac_*}] -region bottom:1.08-70.20
+# pins: every signal on the north edge but the dac words on the south edge, all west of the SRAM column
+# the edge is shared out by interface from west to east, in shares of the logic's width
+proc edge {from to} {
+  format %.2f-%.2f [expr {$::core_margin + $from * ($::column_left - $::core_margin)}] \
+    [expr {$::core_margin + $to * ($::column_left - $::core_margin)}]
+}
+set_io_pin_constraint -pin_names [get_ports {smp_*}] -region top:[edge 0.0 0.52]
+set_io_pin_constraint -pin_names [get_ports {hop_* rst_n clk_tx scan_* test_mode}] -region top:[edge 0.52 0.62]
+set_io_pin_constraint -pin_names [get_ports {reg_req_* reg_rsp_*}] -region top:[edge 0.62 0.81]
+set_io_pin_constraint -pin_names [get_ports {est_* rb_*}] -region top:[edge 0.81 1.0]
+set_io_pin_constraint -pin_names [get_ports {dac_*}] -region bottom:[edge 0.0 1.0]
 foreach bus {smp_data dac_data rb_data reg_req_addr reg_req_wdata reg_rsp_data} {
   set_io_pin_constraint -pin_names [get_ports "$bus\[*\]"] -group -order
 }
 place_pins -hor_layers M4 -ver_layers M5
 
 # NCO loop under the hop pins
+set nco_width [snap $nco_size 0.054]
+set nco_left [snap [expr {$core_margin + $nco_centre * ($column_left - $core_margin) - $nco_width / 2}] 0.054]
+set nco_box [list $nco_left [expr {$core_top - [snap $nco_size 0.27]}] [expr {$nco_left + $nco_width}] $core_top]
 set region [odb::dbRegion_create $block nco_loop]
 odb::dbBox_create $region {*}[lmap value $nco_box { um $value }]
 set group [odb::dbGroup_create $region nco_loop]

@@ -12,6 +12,7 @@ set supply_vss_offset 7.2
 # SRAM column on the east edge below the feedback pins, pins facing the logic
 set sram_master fakeram_256x64
 set sram_halo 2.16
+set sram_channel 4.32
 set sram_gap 4.32
 set feedback_band 30.24
 
@@ -27,7 +28,8 @@ set slvt_limit 0.26
 set slvt_spare 20
 
 # placement
-set place_density_addon 0.10
+set place_density_addon 0.0
+set place_padding 2
 set setup_margin 10
 
 # clock tree
@@ -41,4 +43,4 @@ set hold_margin 10
 set route_layers M2-M6
 # clock nets on the layers that the tree's wire estimate takes
 set route_clock_layers M4-M6
-set route_adjustments {M2-M6 0.25}
+set route_adjustments {M2 0.15 M3 0.0 M4 0.15 M5 0.0 M6 0.15}

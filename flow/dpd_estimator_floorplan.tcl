@@ -29,17 +29,20 @@ foreach inst [lreverse $srams] {
   $inst setPlacementStatus FIRM
   set sram_y [expr {$sram_y + $sram_pitch}]
 }
-set column_left [expr {$sram_x - $sram_halo}]
-set column_top [expr {$sram_y - $sram_pitch + $sram_height}]
+set column_left [expr {$sram_x - $sram_channel}]
 
-# keep-out beside the column
-odb::dbBlockage_create $block [um $column_left] [um $core_margin] [um $sram_x] [um $column_top]
+# keep-out beside each SRAM, a channel for its pins and the buses along the column
+foreach inst $srams {
+  set low [expr {[lindex [$inst getLocation] 1] / double($dbu) - $sram_halo}]
+  odb::dbBlockage_create $block [um $column_left] [um $low] [um $sram_x] [um [expr {$low + $sram_height + 2 * $sram_halo}]]
+}
 
-# pins: feedback on the east edge above the column, every other signal on the north edge
-set feedback_low [expr {$column_top + $sram_halo}]
+# pins: feedback on the east edge above the column, every other signal on the north edge west of the column
+set feedback_low [expr {$sram_y - $sram_pitch + $sram_height + $sram_halo}]
 set_io_pin_constraint -pin_names [get_ports {fb_*}] -region right:$feedback_low-$core_top
-set_io_pin_constraint -pin_names [get_ports {reg_req_* reg_rsp_* rst_n clk_tx scan_* test_mode}] -region top:1.08-[expr {$column_left - 1.08}]
-set_io_pin_constraint -pin_names [get_ports {est_* rb_*}] -region top:[expr {$column_left - 1.08}]-$core_right
+set middle [expr {$core_margin + 0.55 * ($column_left - $core_margin)}]
+set_io_pin_constraint -pin_names [get_ports {reg_req_* reg_rsp_* rst_n clk_tx scan_* test_mode}] -region top:$core_margin-$middle
+set_io_pin_constraint -pin_names [get_ports {est_* rb_*}] -region top:$middle-$column_left
 foreach bus {fb_data rb_data reg_req_addr reg_req_wdata reg_rsp_data} {
   set_io_pin_constraint -pin_names [get_ports "$bus\[*\]"] -group -order
 }

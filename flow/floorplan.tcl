@@ -14,7 +14,7 @@ source flow/${design}_floorplan.tcl
 
 # taps
 tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $sram_halo -halo_width_y $sram_halo
+  -halo_width_x $sram_channel -halo_width_y $sram_halo
 
 # power grid
 source $grid_script

@@ -14,6 +14,11 @@ config.lef_files = (
     + [platform + "/lef/fakeram_256x64.lef"]
 )
 config.macro_layout_files = [platform + "/gds/asap7sc7p5t_28_%s_220121a.gds" % flavour for flavour in flavours]
+
+# hardened blocks of a top level come with their own abstract and layout
+blocks = os.environ.get("BLOCKS", "").split()
+config.lef_files = list(config.lef_files) + ["build/%s/views/%s.lef" % (block, block) for block in blocks]
+config.macro_layout_files = list(config.macro_layout_files) + ["build/%s/views/%s.gds" % (block, block) for block in blocks]
 config.read_lef_with_def = False
 
 layout = pya.Layout()

@@ -15,7 +15,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs: M5 straps across their M4 supply pins
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo 1.08
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.36
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.32 -pitch 2.88 -offset 0.36
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -22,13 +22,17 @@ foreach blockage [$block getBlockages] {
 set place_density [format %.3f [expr {min(0.9, $cells / $free + $place_density_addon)}]]
 puts "place: density $place_density"
 
+# a free site beside every cell and routability-driven placement spread the logic evenly, because the
+# north-south datapath asks for more vertical tracks in the middle of the partition than the rows can give at a denser packing
+set_placement_padding -global -right $place_padding
+
 # first placement, for the scan order
-global_placement -density $place_density
+global_placement -density $place_density -routability_driven
 scan_stitch
 if {$spare_groups > 0} { source flow/spares.tcl }
 
 # timing-driven placement
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 hook POST_GLOBAL_PLACE_TCL
 
 # port buffers and electrical repair

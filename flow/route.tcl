@@ -9,7 +9,9 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 hook PRE_GLOBAL_ROUTE_TCL
-global_route -congestion_report_file $build/route_congestion.rpt
+# a route left with overflow goes on to detailed routing, which often clears a few crowded gcells;
+# the overflow stands in the congestion report and the stage line
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route
 
@@ -23,8 +25,17 @@ estimate_parasitics -global_routing
 trim_slvt $slvt_limit $slvt_spare [expr {$setup_margin / 2.0}]
 report_stage global_repair
 
+# a further call goes on from the wires of the last, where a few knots are left
 set top_layer [lindex [split $route_layers -] 1]
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer
+proc route_detail {} {
+  global build top_layer
+  for {set round 0} {$round < 3} {incr round} {
+    detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer
+    if {[detailed_route_num_drvs] == 0} break
+  }
+  puts "route: [detailed_route_num_drvs] violations"
+}
+route_detail
 
 # repair on extracted wires, then route what changed
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -34,7 +45,9 @@ report_stage detailed_route
 global_route -start_incremental
 repair_setup 0
 repair_hold [expr {$hold_margin / 2.0}]
+# hold buffers and long scan hops left slews over the library limit in a sign-off trial
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer
+route_detail
 save_stage routed

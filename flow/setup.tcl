@@ -1,3 +1,7 @@
+proc env_words {name} {
+  expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+
 set design $::env(DESIGN)
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$design"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -13,6 +17,9 @@ foreach {corner process} {slow SS fast FF} {
     }
   }
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  foreach block [env_words BLOCKS] {
+    read_liberty -corner $corner build/$block/views/${block}_$process.lib
+  }
 }
 
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
@@ -20,6 +27,9 @@ foreach flavour {R L SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 lappend lefs $platform/lef/fakeram_256x64.lef
+foreach block [env_words BLOCKS] {
+  lappend lefs build/$block/views/$block.lef
+}
 
 # flops without a scan twin stay out of every repair
 set_dont_use {DFFHQx4_* DFFLQ* SDFL*}
@@ -131,6 +141,3 @@ proc hook {name} {
   }
 }
 
-proc env_words {name} {
-  expr {[info exists ::env($name)] ? $::env($name) : ""}
-}

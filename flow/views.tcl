@@ -11,6 +11,9 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach block [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}] {
+  read_liberty build/$block/views/${block}_$view_corner.lib
+}
 read_db $build/final.odb
 
 set ::clock_tree_built 1

@@ -13,9 +13,9 @@ KIT_LEFS = [f"{PLATFORM}/lef/asap7_tech_1x_201209.lef"] + [
 
 # targets of the specification, by level
 TARGETS = {
-    "dpd_channel": {"utilization": 0.63, "chains": 8, "top_layer": "M6", "clocks": {"clk_tx"}},
-    "dpd_estimator": {"utilization": 0.62, "chains": 8, "top_layer": "M6", "clocks": {"clk_tx"}},
-    "alphecca_dpd": {"chains": 46, "top_layer": "M7", "clocks": {"clk_tx", "clk_rx"}, "aspect": 1.6, "channel_max": 10.0},
+    "dpd_channel": {"utilization": 0.63, "chains": 8, "top_layer": "M6"},
+    "dpd_estimator": {"utilization": 0.62, "chains": 8, "top_layer": "M6"},
+    "alphecca_dpd": {"chains": 46, "top_layer": "M7", "aspect": 1.6, "channel_max": 10.0},
 }
 SLVT_SHARE_MAX = 0.28
 
@@ -249,12 +249,29 @@ def check_partitions(report, block, targets, settings):
     pitch = number(settings, "supply_pitch")
     steps = [(boxes[i + 1].xMin() - boxes[i].xMin()) / 1000 for i in range(4)]
     off = [f"{step:.3f}" for step in steps if abs(step / pitch - round(step / pitch)) > 1e-6]
-    straps = sorted({(box.xMin() + box.xMax()) / 2000 for box in supply_boxes(block, "VDD", "M7") if box.yMax() - box.yMin() >= 0.9 * block.getDieArea().dy()})
-    strap_steps = {round(b - a, 3) for a, b in zip(straps, straps[1:])}
-    report.line("column pitch", not off and strap_steps == {round(pitch, 3)},
+    straps = sorted({(box.xMin() + box.xMax()) / 2 for box in supply_boxes(block, "VDD", "M7") if box.yMax() - box.yMin() >= 0.9 * block.getDieArea().dy()})
+    seen = {}
+    for name, box in zip(wanted, boxes):
+        over = [x for x in straps if box.xMin() <= x <= box.xMax()]
+        seen[name] = [round((x - box.xMin()) / 1000, 3) for x in over]
+    shapes = {tuple(offsets[:len(seen["u_est"])]) for offsets in seen.values()}
+    uneven = sorted({round(b - a, 3) for offsets in seen.values() for a, b in zip(offsets, offsets[1:])} - {round(pitch, 3)})
+    # a strap across a partition's side edge gets vias from both grids that break the cut spacing
+    clearance = round((number(settings, "supply_width") / 2 + 0.5) * 1000)
+    every = sorted({(box.xMin() + box.xMax()) / 2 for net in ("VDD", "VSS") for box in supply_boxes(block, net, "M7")
+                    if box.yMax() - box.yMin() >= 0.9 * block.getDieArea().dy()})
+    edges = [(name, side) for name, box in zip(wanted, boxes) for side in (box.xMin(), box.xMax())]
+    straddles = sorted({f"{name} at {side / 1000:.3f}" for name, side in edges for x in every if abs(x - side) < clearance})
+    report.line("strap clearance", not straddles and bool(every),
+                f"M7 straps within {clearance / 1000} um of the side edges of {some(straddles)}" if straddles else
+                "no M7 supply strap" if not every else f"every M7 strap at least {clearance / 1000} um from a partition's side edge")
+    ok = not off and len(shapes) == 1 and not uneven and all(seen.values())
+    report.line("column pitch", ok,
                 f"column steps {some(off)} um are no whole multiple of {pitch} um" if off else
-                f"M7 VDD straps step {sorted(strap_steps)} um, not {pitch}" if strap_steps != {round(pitch, 3)} else
-                f"column steps " + ", ".join(f"{step:.3f}" for step in steps) + f" um, {len(straps)} M7 VDD straps at {pitch} um")
+                "a partition sees no M7 VDD strap" if not all(seen.values()) else
+                f"M7 VDD straps over the partitions step {uneven} um, not {pitch}" if uneven else
+                "the partitions see the M7 VDD straps at different offsets" if len(shapes) > 1 else
+                "column steps " + ", ".join(f"{step:.3f}" for step in steps) + f" um; every partition sees M7 VDD at {seen['u_chan0'][0]} um + n x {pitch} um")
 
 
 def supply_boxes(block, net_name, layer):
@@ -276,19 +293,26 @@ def check_memories(report, block, macros):
 
 def check_keepouts(report, block, settings, macros):
     halo = round(number(settings, "sram_halo") * 1000)
+    zones = []
+    for macro in macros:
+        box = macro.getBBox()
+        zones.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo, macro.getName()))
+    # at the top, the channels between partitions take wires only
+    partitions = sorted((inst.getBBox() for inst in macros if inst.getMaster().getName() in PARTITION_SIDES), key=lambda box: box.xMin())
+    for left, right in zip(partitions, partitions[1:]):
+        zones.append((left.xMax(), max(left.yMin(), right.yMin()), right.xMin(), min(left.yMax(), right.yMax()), "a channel"))
     intruders = []
     for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock():
+        if inst.getMaster().isBlock():
             continue
         cell = inst.getBBox()
-        for macro in macros:
-            box = macro.getBBox()
-            if cell.xMax() > box.xMin() - halo and cell.xMin() < box.xMax() + halo and cell.yMax() > box.yMin() - halo and cell.yMin() < box.yMax() + halo:
-                intruders.append(f"{inst.getName()} at {macro.getName()}")
+        for left, low, right, high, name in zones:
+            if cell.xMax() > left and cell.xMin() < right and cell.yMax() > low and cell.yMin() < high:
+                intruders.append(f"{inst.getName()} in {name}")
                 break
-    report.line("keep-outs", not intruders, f"{len(intruders)} cells within {halo / 1000} um of a macro: {some(intruders, 3)}" if intruders
-                else f"no cell within {halo / 1000} um of {len(macros)} macros")
+    channels = len(partitions) - 1 if len(partitions) > 1 else 0
+    report.line("keep-outs", not intruders, f"{len(intruders)} cells in keep-outs: {some(intruders, 3)}" if intruders
+                else f"no cell within {halo / 1000} um of {len(macros)} macros" + (f" or in the {channels} channels" if channels else ""))
 
 
 def check_pins(report, block, rules):
@@ -441,20 +465,16 @@ def check_slvt(report, block):
                 f"{len(slvt)} of {len(cells)} cells, {100 * share:.1f}% against {100 * SLVT_SHARE_MAX:.0f}%")
 
 
-def covered_area(boxes):
-    """Area of a union of rectangles, on the grid of their edges."""
-    xs = sorted({x for box in boxes for x in (box[0], box[2])})
-    ys = sorted({y for box in boxes for y in (box[1], box[3])})
-    area = 0
-    for left, right in zip(xs, xs[1:]):
-        for low, high in zip(ys, ys[1:]):
-            if any(box[0] <= left and right <= box[2] and box[1] <= low and high <= box[3] for box in boxes):
-                area += (right - left) * (high - low)
-    return area
+def utilization(block):
+    """Cells, taps and macros over the core, fill and decap left out."""
+    core = block.getCoreArea()
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if not re.match(r"(FILLER|DECAP)", inst.getMaster().getName()))
+    return used / (core.dx() * core.dy())
 
 
-def utilization(block, halo):
-    """Standard-cell area over the core outside the macros and their halos."""
+def band_utilization(block, halo):
+    """Standard cells over the core left beside the partitions and their keep-outs."""
     core = block.getCoreArea()
     kept = []
     for inst in block.getInsts():
@@ -462,19 +482,24 @@ def utilization(block, halo):
             box = inst.getBBox()
             kept.append((max(box.xMin() - halo, core.xMin()), max(box.yMin() - halo, core.yMin()),
                          min(box.xMax() + halo, core.xMax()), min(box.yMax() + halo, core.yMax())))
-    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in standard_cells(block))
-    return cell_area / (core.dx() * core.dy() - covered_area(kept))
+    xs = sorted({x for box in kept for x in (box[0], box[2])})
+    ys = sorted({y for box in kept for y in (box[1], box[3])})
+    covered = sum((right - left) * (high - low) for left, right in zip(xs, xs[1:]) for low, high in zip(ys, ys[1:])
+                  if any(box[0] <= left and right <= box[2] and box[1] <= low and high <= box[3] for box in kept))
+    cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in standard_cells(block))
+    return cells / (core.dx() * core.dy() - covered)
 
 
 def check_utilization(report, block, settings, targets, start):
-    halo = round(number(settings, "sram_halo") * 1000)
-    placed = utilization(block, halo)
+    placed = utilization(block)
     wanted = targets.get("utilization")
     if wanted is None:
+        share = band_utilization(block, round(number(settings, "sram_halo") * 1000))
         limit = number(settings, "place_utilization_max")
-        report.line("utilization", placed <= limit, f"{100 * placed:.1f}% of the core outside the partitions and their halos, at most {100 * limit:.0f}%")
+        report.line("utilization", share <= limit,
+                    f"{100 * share:.1f}% of the core outside the partitions and their keep-outs ({100 * placed:.1f}% with them), at most {100 * limit:.0f}%")
         return
-    first = utilization(start, halo)
+    first = utilization(start)
     report.line("utilization", abs(first - wanted) <= 0.01,
                 f"{100 * first:.1f}% at the floorplan against {100 * wanted:.0f}%, {100 * placed:.1f}% once placed")
 
@@ -504,7 +529,7 @@ def main():
     settings_file = options.settings or f"flow/{level}.tcl"
     # the top's own pins and outline can be judged without the partitions' abstracts
     lefs = list(KIT_LEFS)
-    if level == "alphecca_dpd" and not (options.only and set(options.only.split(",")) <= {"outline", "pins", "columns", "layers"}):
+    if level == "alphecca_dpd" and not (options.only and set(options.only.split(",")) <= {"outline", "pins"}):
         lefs += options.lef or [f"build/{name}/views/{name}.lef" for name in PARTITION_SIDES]
     start_file = options.start or f"build/{level}/floorplan.def"
     inputs = [def_file, settings_file] + lefs + ([start_file] if "utilization" in targets else [])

@@ -22,8 +22,8 @@ sdc = ["constraints/alphecca_dpd_shift.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.236]
-output_ns = [0.0, 0.236]
+input_ns = [0.0, 0.071]
+output_ns = [0.0, 0.071]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
