@@ -9,3 +9,6 @@ view = DESIGN=$(1) VIEW_CORNER=$(2) laypnr -threads $(THREADS) -exit flow/views.
 
 # laypnr's tree builder spends skew on timing unless a limit bounds it
 export CTS_ARGS = -max_skew 30
+
+# floorplan and scan targets of a placed level, in OpenROAD's Python
+floorplan_check = openroad -no_splash -python scripts/check_floorplan.py
