@@ -12,7 +12,7 @@ Outline and pins
 ----------------
 
 The outline is a 1.6:1 rectangle with its wide side north, about 448 x 280 um
-in the first estimate. Its final size is pending the first layout. The block
+in the first estimate. Its final size is not yet measured. The block
 routes on M1 to M7, with its supply pins on M7, and leaves M8 and above to the
 chip.
 
@@ -126,7 +126,7 @@ IR figure assumes.
    * - static IR drop inside the block, fed at those crossings
      - 2.0% of the supply at most (1.4% in a partition plus 0.6% in the top)
    * - power in the sustained workload
-     - pending the first layout
+     - not yet measured
 
 The block's IR figure covers the drop from the crossings to every cell. The
 drop in the chip's own grid above M7 comes on top of it.

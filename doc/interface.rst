@@ -706,7 +706,10 @@ In functional mode test_mode and scan_en are 0. In shift mode both are 1,
 clk_tx and clk_rx run at 100 MHz from their own ports, and each of the 46
 chains shifts from scan_in[i] to scan_out[i] on the rising edge. test_mode
 bypasses the reset synchronizers, so the reset pins drive the resets directly,
-and holds every clock gate open.
+and holds every clock gate open. With test_mode high each reset is therefore
+released two edges of its own clock earlier than in functional mode: the first
+clk_tx transfer is accepted at edge t0+2, and the first clk_rx word passed is
+the one presented at edge r0. Assertion is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -956,7 +959,9 @@ edge e is said to reach the partition at edge e.
    * - 2
      - ring read
      - rb_valid high after edge e+2, with rb_data = ring word est_addr. The
-       estimator reads only frozen rings, so no capture write can delay it.
+       estimator reads only frozen rings. A read that meets a capture write
+       to its bank at the channel's ports is made one cycle later, so rb_valid
+       is high after edge e+3.
    * - 3
      - reserved
      - ignored

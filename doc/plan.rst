@@ -753,43 +753,49 @@ lets the outline widen to 1.6:1, which leaves a wider east strip.
      - From the first synthesis
    * - S_A, standard-cell area of A
      - 10,880 um^2
-     - pending the first synthesis
+     - 7,150 um^2 (55,055 cells synthesized)
    * - Area_A at 63%
      - 21,170 um^2
-     - pending the first synthesis
+     - 15,800 um^2; laid out at 21,760 um^2 of core (45.9%), see below
    * - S_B, standard-cell area of B
      - 7,840 um^2
-     - pending the first synthesis
+     - 7,720 um^2 (60,347 cells synthesized)
    * - Area_B at 62%
      - 16,540 um^2
-     - pending the first synthesis
+     - 16,990 um^2; laid out at 23,870 um^2 of core (45%)
    * - partition height H
      - 252.0 um
-     - pending the first synthesis
+     - 247.86 um
    * - width of A, W_A
      - 84.0 um
-     - pending the first synthesis
+     - 90.72 um
    * - channel c
      - 2.4 um (2 to 10 um)
-     - pending the first synthesis
+     - 5.28 um
    * - column pitch W_A + c
      - 86.4 um, 9 strap pitches
-     - pending the first synthesis
+     - 96.0 um, 10 strap pitches
    * - width of B, W_B
      - 65.6 um
-     - pending the first synthesis
+     - 97.2 um
    * - die
      - 448.3 x 280.2 um
-     - pending the first synthesis
+     - set by the top floorplan from the partitions' LEF views; not yet built on these views
    * - north band
      - 18.0 um
-     - pending the first synthesis
+     - as the die
    * - east strip
      - 34.9 um
-     - pending the first synthesis
+     - as the die
    * - total cells as placed
      - 338,000
-     - pending the first synthesis
+     - about 4 x 66,600 + 71,000 + the top's, about 345,000
+
+The partitions do not route at the specified starting utilization. At 62%
+and 55% the channel's global routing left 71% and 50% of the die over its
+capacity, with setup 380 ps and 300 ps short, so both partitions are laid
+out at about 45%, the largest outline that routed. The miss is an open item
+of the sign-off.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -929,19 +935,19 @@ is typical only, so these figures are estimates.
      - From the sustained workload
    * - one SRAM
      - 3.8 mW
-     - pending the first synthesis
+     - not yet measured
    * - added to each SRAM for IR
      - 0 mW
-     - pending the first synthesis
+     - not yet measured
    * - dpd_channel total
-     - pending the first synthesis
-     - pending the first synthesis
+     - not yet measured
+     - not yet measured
    * - dpd_estimator total
-     - pending the first synthesis
-     - pending the first synthesis
+     - not yet measured
+     - not yet measured
    * - alphecca_dpd total
-     - pending the first synthesis
-     - pending the first synthesis
+     - not yet measured
+     - not yet measured
 
 Margins
 -------
@@ -971,18 +977,18 @@ Margins
      - 262,144 (19 bits)
      - 25%
    * - channel between partitions
-     - 2.4 um (estimate)
+     - 5.28 um
      - 10 um
-     - 7.6 um
+     - 4.72 um
    * - M7 supply pitch
      - 9.6 um
      - 15 um
      - 5.4 um
    * - SLVT share of cells, each level
-     - pending the first synthesis
+     - 21.0% in A after routing
      - 28%
      -
    * - IR drop, partition plus top
-     - pending the first layout
+     - not yet measured
      - 2.0%
      -

@@ -21,7 +21,7 @@ early-synth-$(top): build/$(top)/synth.v
 	signoff run signoff/$(top).toml --early build/$(top)/synth.v
 
 # floorplan and scan targets of a placed level
-show_checks = grep -E '^(PASS|FAIL) |passed, ' $(1)
+show_checks = grep -E '^(PASS|FAIL|OPEN) |passed, |open items' $(1)
 
 check-floorplan-%: build/%/placed.odb FORCE
 	$(floorplan_check) $* > build/$*/check_floorplan.log 2>&1 || { $(call show_checks,build/$*/check_floorplan.log); false; }

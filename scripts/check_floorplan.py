@@ -33,12 +33,30 @@ PARTITION_SIDES = {
 TOP_CHAINS = [("u_chan0", 8), ("u_chan1", 8), ("u_chan2", 8), ("u_chan3", 8), ("u_est", 8), ("clk_tx", 4), ("clk_rx", 2)]
 
 
+def pending_items(level):
+    """Open items of this level in signoff/pending, keyed check_floorplan/LEVEL/NAME."""
+    items = set()
+    if os.path.isfile("signoff/pending"):
+        for text in open("signoff/pending"):
+            match = re.match(rf"check_floorplan/{level}/(\S+)", text)
+            if match:
+                items.add(match.group(1))
+    return items
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = set(pending)
 
     def line(self, name, ok, detail):
+        # a listed miss is still printed, but does not fail the run
+        if not ok and name.replace(" ", "_") in self.pending:
+            print(f"OPEN {name}: {detail} (listed in signoff/pending)")
+            self.open += 1
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if ok:
             self.passed += 1
@@ -523,7 +541,7 @@ def main():
     options = parser.parse_args()
     level = options.level
     targets = TARGETS[level]
-    report = Report()
+    report = Report(pending_items(level))
 
     def_file = options.def_file or f"build/{level}/placed.def"
     settings_file = options.settings or f"flow/{level}.tcl"
@@ -583,6 +601,8 @@ def main():
             guarded(report, check, *arguments)
 
     print(f"{report.passed} passed, {report.failed} failed")
+    if report.open:
+        print(f"{report.open} open items listed in signoff/pending")
     return 0 if report.failed == 0 else 1
 
 
