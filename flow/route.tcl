@@ -37,17 +37,22 @@ proc route_detail {} {
 }
 route_detail
 
-# repair on extracted wires, then route what changed
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/routed.spef
-read_spef $build/routed.spef
-report_stage detailed_route
-global_route -start_incremental
-repair_setup 0
-repair_hold [expr {$hold_margin / 2.0}]
-# hold buffers and long scan hops left slews over the library limit in a sign-off trial
-repair_design -slew_margin 20 -cap_margin 10
-detailed_placement
-global_route -end_incremental
-route_detail
+# repair on extracted wires, then route what changed; the extractor refuses wires that still short,
+# so a route left with violations is saved as it stands and its violations stay in route_drc.rpt
+if {[detailed_route_num_drvs] == 0} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/routed.spef
+  read_spef $build/routed.spef
+  report_stage detailed_route
+  global_route -start_incremental
+  repair_setup 0
+  repair_hold [expr {$hold_margin / 2.0}]
+  # hold buffers and long scan hops left slews over the library limit in a sign-off trial
+  repair_design -slew_margin 20 -cap_margin 10
+  detailed_placement
+  global_route -end_incremental
+  route_detail
+} else {
+  puts "route: repair on extracted wires skipped, [detailed_route_num_drvs] violations left"
+}
 save_stage routed

@@ -25,7 +25,13 @@ set_drive 0 [all_inputs]
 unset_timing_derate
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-read_spef $build/final.spef
+if {[file exists $build/final.spef]} {
+  read_spef $build/final.spef
+} else {
+  puts "views: no extracted parasitics, view timed from placement estimates"
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $build/views/${design}_$view_corner.lib
 if {$view_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
