@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on 2026-12-23.
+Slack is the worst at SS for setup and at FF for hold, from the flow's stage
+report unless the row names a sign-off run. Area is the standard-cell area
+without fill and taps. The records below the table give the cause and fix of
+each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 9 11 9 11 8 12 9 18
+
+   * - Level, outline
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Area, cells
+   * - A, 90.72 x 247.86 um (45%), RTL before A1
+     - 71360bf
+     - final, GDS
+     - +19.6
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 7,902 um^2, 62,997
+   * - A, same layout, sign-off trial
+     - 71360bf
+     - signoff (all checks)
+     - +25.8
+     - 0
+     - +9.9
+     - none
+     - 0 (1 DRC marker)
+     - 7,902 um^2
+   * - A, 74.36 x 225.99 um (62%)
+     - 1bccdda
+     - detailed route
+     - -381.8 after global route
+     - -204,854
+     - +1.7
+     - 71% of the die
+     - 18,975
+     - 64,967 cells
+   * - B, 78.08 x 225.99 um (62%)
+     - 1bccdda
+     - global route
+     - -384.5
+     - -151,988
+     - +0.7
+     - yes
+     - not routed
+     - 70,376 cells
+   * - A, 83.02 x 225.99 um (55%)
+     - 1bccdda
+     - detailed route
+     - -295.6 after global route
+     - -100,779
+     - +6.1
+     - 50% of the die
+     - 45,323
+     - 64,491 cells
+   * - A, 91.31 x 225.99 um (50%)
+     - 1bccdda
+     - detailed route
+     - +17.8
+     - 0
+     - +9.7
+     - cleared by the router
+     - 0
+     - 65,209 cells
+   * - A, 90.72 x 247.86 um (45.9%)
+     - dd90559
+     - final, GDS, views
+     - -1.2
+     - -4.0
+     - +10.6
+     - none
+     - 0
+     - 66,613 cells
+   * - A, same layout, sign-off
+     - dd90559
+     - signoff (all checks)
+     - +6.7
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 7,942 um^2, 55,051 synthesized
+   * - B, 97.2 x 247.86 um (45%)
+     - dd90559
+     - detailed route
+     - -69.7 after global route repair
+     - -54,953
+     - +10.0
+     - 48% of the die
+     - 800 and falling when the session's records were written
+     - 70,966 cells
+
+Records
+-------
+
+.. toctree::
+
+   utilization
+   channel_signoff_trial
+   channel_signoff
+   mutants

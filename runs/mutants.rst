@@ -1,0 +1,58 @@
+Mutants
+=======
+
+The sign-off command's mutant check was run with ``--only coverage,mutants``
+on the channel and the top after the benches first passed (commit 1bccdda).
+Both levels missed the bar of 26 of 30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - All, before
+     - Control, before
+     - All, after
+     - Control, after
+   * - dpd_channel
+     - 25 of 30
+     - 17 of 20
+     - 28 of 30
+     - 19 of 20
+   * - alphecca_dpd
+     - 24 of 30
+     - 15 of 20
+     - 28 of 30
+     - 19 of 20
+
+The survivors showed which behaviour no case reached: NCO quotients and lane
+carries at a turn boundary (``step_derivation.sv``, ``lane_phase.sv``,
+``nco_loop.sv``), ring rows behind a stuck SRAM address bit, the estimator's
+ring-read path on channels 0 and 3, the output queue's last slot, and the
+reset synchronizers' test-mode bypass. The cases now hop every profile of
+every channel to one count from a turn boundary, read every ring at every
+row-address bit while it captures, repeat the smallest iteration on three
+channels, fill the output queue with cfg_out_ready low and drain it a word at
+a time, and run the resets with test_mode high (commits 0061adf and abfce85).
+The design was not changed.
+
+Survivors left
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason
+   * - channel: lane carry sum bit 20 stuck at 0
+     - the sum is used only by its sign test, which reads bit 33
+   * - channel: hop input register resets to 1
+     - the hop it leaves after reset loads profile 0, still at its reset
+       values, so the loop ends in its reset state
+   * - channel: a mixer valid register loses its reset
+     - flushed with zeros within two reset cycles; only DAC words that the
+       specification leaves undefined during reset differ
+   * - top: feedback ring's second-retry branch
+     - unreachable, because an iteration reads only a frozen ring and keeps
+       it frozen until its last read
