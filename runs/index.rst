@@ -83,9 +83,9 @@ each run that decided something.
      - none
      - 0
      - 66,613 cells
-   * - A, same layout, sign-off
+   * - A, same layout, sign-off with --record
      - dd90559
-     - signoff (all checks)
+     - SIGNOFF PASS
      - +6.7
      - 0
      - +9.8
