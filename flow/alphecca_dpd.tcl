@@ -7,7 +7,7 @@ set block_names {dpd_channel dpd_estimator}
 set floorplan_aspect 1.6
 set floorplan_channel_min 2.0
 set floorplan_channel_max 10.0
-set floorplan_south_band 8.0
+set floorplan_south_band 12.0
 set floorplan_north_band 18.0
 set floorplan_west_strip 0.0
 set floorplan_east_strip 4.32

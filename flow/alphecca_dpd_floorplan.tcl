@@ -224,7 +224,7 @@ foreach name $bits {
 # Stage 1 is held in the rows along the south edge under the rxp_in pins and
 # stage 2 along the north edge under rxp_out, so that only the straight M7
 # run lies between them. Other cells keep out of these strips, so they are
-# only as tall as the registers need.
+# only as tall as the registers need with room for their repair buffers.
 proc band_region {name box pattern} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -244,7 +244,7 @@ proc band_region {name box pattern} {
 set bus_xs [lsort -real $bus_xs]
 set bus_left [expr {[lindex $bus_xs 0] - 5.0}]
 set bus_right [expr {[lindex $bus_xs end] + 5.0}]
-set strip 2.16
+set strip 3.24
 band_region rx_stage1 [list $bus_left $core_margin $bus_right [expr {$core_margin + $strip}]] {u_rx_passthrough.south_*}
 band_region rx_stage2 [list $bus_left [expr {$die_height - $core_margin - $strip}] $bus_right [expr {$die_height - $core_margin}]] {u_rx_passthrough.rxp_out_*}
 
