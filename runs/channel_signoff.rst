@@ -7,8 +7,9 @@ The whole sign-off command ran on the channel's layout of commit dd90559
 ``--record``, which wrote runs/signoff.csv. The second run ended in
 SIGNOFF PASS. It took 36 minutes with six cores. The route stage changed afterwards
 (commit 087b612) only in how it treats a route that keeps violations; a
-clean route runs the same commands, but a rebuild of the channel on that
-commit was not run in this session.
+rebuild of the channel from its clock-tree database on commit c0db3ba, at
+four threads, gave the same stage figures (-1.2 ps, TNS -4.0 ps, hold
++10.6 ps, 66,613 cells, 0 router violations); sign-off was not rerun on it.
 
 Lines of the report::
 
