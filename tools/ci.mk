@@ -78,7 +78,7 @@ ci-eqcheck-dpd_%: ci-flow-dpd_% FORCE
 	@$(call if_built,dpd_$*,build/dpd_$*/final.v,$(MAKE) eqcheck-dpd_$*,equivalence)
 
 ci-eqcheck-alphecca_dpd: ci-flow-alphecca_dpd FORCE
-	@$(call if_built,alphecca_dpd,build/alphecca_dpd/final.v,$(MAKE) eqcheck-alphecca_dpd || { grep -q '^ci/alphecca_dpd/eqcheck ' signoff/pending && echo "OPEN equivalence alphecca_dpd: listed in signoff/pending"; },equivalence)
+	@$(call if_built,alphecca_dpd,build/alphecca_dpd/final.v,$(MAKE) eqcheck-alphecca_dpd || { grep -q '^ci/alphecca_dpd/equivalence ' signoff/pending && echo "OPEN equivalence alphecca_dpd: listed in signoff/pending"; },equivalence)
 
 $(CI_DIR)/signoff $(CI_DIR)/early:
 	mkdir -p $@
