@@ -60,8 +60,14 @@ build/%/route.stamp: FORCE build/%/cts.odb $(common) constraints/%_func.sdc flow
 build/%/routed.odb: build/%/route.stamp
 	$(call layout,$*,route)
 
+# last timing misses on extracted wires, mended on the routed database
+build/%/eco.stamp: FORCE build/%/routed.odb $(common) constraints/%_func.sdc flow/eco.tcl
+	$(stamp)
+build/%/eco.odb: build/%/eco.stamp
+	$(call layout,$*,eco)
+
 # fill, extraction, final database and netlist
-build/%/finish.stamp: FORCE build/%/routed.odb $(common) constraints/%_func.sdc flow/finish.tcl
+build/%/finish.stamp: FORCE build/%/eco.odb $(common) constraints/%_func.sdc flow/finish.tcl
 	$(stamp)
 build/%/final.odb: build/%/finish.stamp
 	$(call layout,$*,finish)
@@ -89,6 +95,7 @@ floorplan-%: build/%/floorplan.odb ;
 place-%: build/%/placed.odb ;
 cts-%: build/%/cts.odb ;
 route-%: build/%/routed.odb ;
+eco-%: build/%/eco.odb ;
 finish-%: build/%/final.odb ;
 gds-%: build/%/final.gds ;
 views-%: build/%/views.done ;

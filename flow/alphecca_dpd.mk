@@ -13,6 +13,7 @@ build/$(top)/floorplan.stamp: flow/$(top)_pdn.tcl $(top_views)
 build/$(top)/place.stamp: $(top_views)
 build/$(top)/cts.stamp: $(top_views)
 build/$(top)/route.stamp: $(top_views)
+build/$(top)/eco.stamp: $(top_views)
 build/$(top)/finish.stamp: $(top_views)
 build/$(top)/gds.stamp: $(top_gds)
 

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/routed.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
