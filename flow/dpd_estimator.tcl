@@ -1,5 +1,5 @@
 # outline
-set die_width 97.2
+set die_width 116.64
 set die_height 247.86
 set core_margin 1.08
 
@@ -14,7 +14,7 @@ set sram_master fakeram_256x64
 set sram_halo 2.16
 set sram_channel 4.32
 set sram_gap 4.32
-set feedback_band 30.24
+set feedback_band 43.2
 
 # scan
 set scan_chains {clk_tx 8 0}
