@@ -12,11 +12,12 @@ include tools/flow.mk
 -include flow/alphecca_dpd.mk
 
 .SECONDEXPANSION:
-.PHONY: all FORCE
+.PHONY: all views signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: $(foreach level,$(LEVELS),views-$(level) gds-$(level))
+all: views
+views: $(foreach level,$(LEVELS),handoff-$(level))
 
 rtl_files = $(shell jq -r '.files[]' designs/$(1).json)
 
@@ -89,6 +90,24 @@ build/%/views.done: build/%/views.stamp build/%/final.gds
 
 $(foreach level,$(LEVELS),$(eval $(addprefix build/$(level)/views/$(level),.lef .gds _SS.lib _TT.lib _FF.lib): build/$(level)/views.done ;))
 
+# the hand-off set: views, netlist, extracted parasitics and constraints
+build/%/handoff.done: build/%/views.done
+	test -f build/$*/final.spef || { echo "FAIL hand-off $*: build/$*/final.spef is missing, the layout was not extracted"; exit 1; }
+	cp build/$*/final.v build/$*/views/$*.v
+	cp build/$*/final.spef build/$*/views/$*.spef
+	cp constraints/$*_func.sdc constraints/$*_shift.sdc build/$*/views/
+	touch $@
+
+# sign-off of every level, one whole run at a time, then the project's own checks
+SIGNOFF_JOBS ?= 5
+signoff-%: build/%/handoff.done FORCE
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* > build/signoff/$*.log 2>&1; code=$$?; \
+	  tail -n 45 build/signoff/$*.log; exit $$code
+
+signoff:
+	status=0; for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; $(MAKE) checks || status=1; exit $$status
+
 # per level
 synth-%: build/%/synth.v ;
 floorplan-%: build/%/floorplan.odb ;
@@ -99,6 +118,7 @@ eco-%: build/%/eco.odb ;
 finish-%: build/%/final.odb ;
 gds-%: build/%/final.gds ;
 views-%: build/%/views.done ;
+handoff-%: build/%/handoff.done ;
 
 # constraints and taps of a placed level
 early-%: build/%/placed.odb
