@@ -76,6 +76,7 @@
       "+test=top_corners",
       "+test=top_hops",
       "+test=top_iteration",
+      "+test=top_rounding",
       "+test=top_overrun",
       "+test=top_packets",
       "+test=top_resets",

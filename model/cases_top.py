@@ -1,10 +1,17 @@
+import random
+from dataclasses import replace
+
 from . import registers as reg
+from .block_sums import (basis_terms, block_sums, edge_sum, filtered, least_norm,
+                         phase_zero_inputs, update_shift)
+from .corrector import cube, square
 from .boundary import WINDOW, boundary_rounds
 from .decoder import OP_READ, OP_WRITE, header
-from .estimator import iteration_cycles
+from .estimator import Setting, iteration_cycles
 from .feedback import FeedbackPath, feedback_words
 from .harness import run_top
-from .params import LATENCY
+from .fixed import pack_lanes
+from .params import CHANNELS, LATENCY
 from .scenario import TopScenario
 from .signals import Multitone, pack_complex, random_words
 from .top import TopModel
@@ -473,6 +480,200 @@ def iteration(taps):
         "feedback_path": "gain 0.85 (then -0.85 from the second capture on), delay 14 + 0.3 "
                          "samples, images a2 (0.004, 0.001) a3 (-0.012, 0.002)",
     }, feedback=(1, Switched(), first, cycles))
+
+
+@case("top_rounding")
+def rounding(taps):
+    n = 2 * taps
+    generator = random.Random(800)
+    cycles = 2000
+    s = TopScenario(cycles)
+    s.reset(0, 32)
+    first = 36
+    inputs = phase_zero_inputs()
+
+    # one frozen capture, read by an iteration on every channel at the largest step
+    body_words = 64
+    zone_words = 4
+    word_offset = 2
+    valid_words = body_words + CHANNELS * zone_words + word_offset + 2
+    pair_settings = [
+        Setting(word_offset=word_offset, lane_shift=1, h_minus=-300, h_zero=200, h_plus=1500),
+        Setting(word_offset=word_offset, lane_shift=3, h_minus=400, h_zero=-150, h_plus=-2000),
+    ]
+    settings = [replace(pair_settings[k // 2], channel=k) for k in range(CHANNELS)]
+
+    # reference samples: the pairs of channels 0, 1 and 2, 3 share a body of full-scale values
+    # and values whose square or cube lies just beside a rounding step
+    near_square = [x for x in inputs if abs(x * x % 32768 - 16384) < 256]
+    near_cube = [x for x in inputs if abs(square(x) * x % 32768 - 16384) < 64]
+    length = 4 * valid_words
+    body_end = 4 * (body_words + 1)
+    reference = [[0] * length for _ in range(CHANNELS)]
+    for pair in range(2):
+        for t in range(body_end):
+            kind = generator.random()
+            if kind < 0.4:
+                x = generator.randint(-32767, 32766)
+            elif kind < 0.7:
+                x = generator.choice(near_square)
+            else:
+                x = generator.choice(near_cube)
+            reference[2 * pair][t] = reference[2 * pair + 1][t] = x
+
+    # a zone of pulses per channel, silent on the others: x = 8192, -8192, 1024 and 150 a
+    # memory span apart, so that the feedback beside each pulse moves one square and one cube sum
+    pulses = [8192, -8192, 1024, 150]
+    if (any(x not in inputs for x in pulses) or square(pulses[1]) != square(pulses[0])
+            or cube(pulses[1]) != -cube(pulses[0]) or cube(pulses[2]) != 1
+            or square(pulses[3]) != 1 or cube(pulses[3]) != 0):
+        raise ValueError("the pulses do not give the basis terms that the zones rely on")
+    spacing = max(taps, 3)
+    zones = []
+    for k in range(CHANNELS):
+        start = body_end + 4 * zone_words * k
+        positions = [start + 4 + spacing * j for j in range(len(pulses))]
+        for position, x in zip(positions, pulses):
+            reference[k][position] = x
+        zones.append(positions)
+
+    offsets = [4 * st.word_offset + st.lane_shift for st in settings]
+    block = range(4, 4 * (valid_words - word_offset) - 4)
+    feedback = [generator.randint(-24000, 24000) for _ in range(length)]
+
+    def sums(k):
+        return block_sums(reference[k][:block.stop + 4], feedback, offsets[k], settings[k], taps)
+
+    # feedback of the body: the smallest change that brings every pair's sums near the middle
+    # of a rounding step, quotients from -900 to 900; a sample that reaches a limit of the
+    # feedback range is left out of the next round
+    quotients = [[generator.randint(-900, 900) for _ in range(n)] for _ in range(2)]
+    limited = set()
+    for _ in range(6):
+        rows, residuals = [], []
+        for pair in range(2):
+            k = 2 * pair
+            current = sums(k)
+            for index in range(n):
+                row = {}
+                for t in range(4, body_end):
+                    if t + offsets[k] not in limited:
+                        row[t + offsets[k]] = basis_terms(reference[k], t, taps)[index]
+                rows.append(row)
+                shift = update_shift(settings[k], index, taps)
+                residuals.append((quotients[pair][index] << shift) + (1 << (shift - 1)) - current[index])
+        for j, change in least_norm(rows, residuals).items():
+            feedback[j] += round(change)
+            if not -32768 <= feedback[j] <= 32767:
+                feedback[j] = min(max(feedback[j], -32768), 32767)
+                limited.add(j)
+
+    # feedback beside the pulses: each channel's sums exactly on a rounding step, rounding up
+    # and down alternately by index, and the other way round on the second channel of a pair
+    big_square, big_cube = square(pulses[0]), cube(pulses[0])
+    targets = []
+    for k in range(CHANNELS):
+        knobs = [position + m + offsets[k] for position in zones[k] for m in range(taps)]
+        for j in knobs:
+            feedback[j] = filtered(reference[k], j - offsets[k], settings[k])
+            for other in range(CHANNELS):
+                t = j - offsets[other]
+                if other != k and t in block and any(basis_terms(reference[other], t, taps)):
+                    raise ValueError(f"feedback sample {j} of channel {k} reaches channel {other}")
+        current = sums(k)
+        wanted = []
+        for index in range(n):
+            shift = update_shift(settings[k], index, taps)
+            wanted.append(edge_sum(quotients[k // 2][index], shift, (k + index) % 2 == 0))
+        for m in range(taps):
+            squares = wanted[m] - current[m]
+            cubes = wanted[taps + m] - current[taps + m]
+            difference = round(cubes / big_cube)
+            total = round(squares / big_square)
+            if (total - difference) % 2:
+                total += 1 if squares / big_square > total else -1
+            errors = [(total + difference) // 2, (total - difference) // 2]
+            cubes -= big_cube * difference
+            errors.append(cubes)
+            errors.append(squares - big_square * total - square(pulses[2]) * cubes)
+            for position, error in zip(zones[k], errors):
+                t = position + m
+                value = error + filtered(reference[k], t, settings[k])
+                if not -32768 <= value <= 32767:
+                    raise ValueError(f"channel {k} needs feedback {value} at sample {t}")
+                feedback[t + offsets[k]] = value
+        targets.append(wanted)
+    for k in range(CHANNELS):
+        if sums(k) != targets[k]:
+            raise ValueError(f"channel {k} sums {sums(k)} miss the rounding steps {targets[k]}")
+
+    # coefficients, estimator setting and arm
+    active = [[generator.randint(-900, 900) for _ in range(n)] for _ in range(CHANNELS)]
+    s.at(first)
+    for k in range(CHANNELS):
+        write_coefficients(s, k, active[k])
+    st = settings[0]
+    estimator_setting(s, 0, st.word_offset, st.lane_shift, st.h_minus, st.h_zero, st.h_plus, 0, 0)
+    arm_edge = s.cursor
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM])
+    armed = arm_edge + 1 + 16
+
+    # samples at phase 0 with random Q, which the mixer ignores there
+    def sample_word(k, c):
+        t = 4 * (c - armed)
+        if 0 <= t < length:
+            values = reference[k][t:t + 4]
+        else:
+            values = [generator.randint(-32767, 32766) for _ in range(4)]
+        return pack_complex([(inputs[x], generator.randint(-32768, 32767)) for x in values])
+
+    for k in range(CHANNELS):
+        words = [sample_word(k, c) for c in range(cycles)]
+        s.samples(k, first, cycles, lambda c, words=words: words[c])
+    outside = random_feedback(810)
+    s.feedback(first, cycles,
+               lambda c: pack_lanes(feedback[4 * (c - armed):4 * (c - armed) + 4])
+               if 0 <= c - armed < valid_words else outside(c))
+    trigger = armed + valid_words - 1 - 8
+    s.trigger(trigger)
+
+    # one iteration a channel, each followed by its status and every written coefficient
+    s.at(trigger + 40)
+    for k in range(CHANNELS):
+        if k == 2:
+            st = settings[2]
+            estimator_setting(s, 2, st.word_offset, st.lane_shift, st.h_minus, st.h_zero, st.h_plus,
+                              0, 0)
+        elif k:
+            s.write(reg.ESTIMATOR, reg.EST_CHANNEL, [k])
+        s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START])
+        s.idle(4 + iteration_cycles(valid_words, word_offset) + 16)
+        s.read(reg.ESTIMATOR, reg.EST_STATUS).read(k, reg.SHADOW, n)
+
+    # a write to address 0x001 of another target leaves the estimator idle
+    s.write(reg.TOP, reg.SCRATCH, [0x0000_0003]).read(reg.ESTIMATOR, reg.EST_STATUS)
+
+    # a start while an arm is on its way to the rings is refused
+    s.write(reg.ESTIMATOR, reg.EST_CTRL, [reg.ARM]).write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START])
+    s.idle(16).read(reg.ESTIMATOR, reg.EST_STATUS)
+
+    result = finish(s, taps, {
+        "tests": "block-LMS updates at the largest step (exponents 0) on every channel from one "
+                 "frozen capture, with each block sum placed exactly on a rounding step of its "
+                 "update, rounding up on one channel of a pair and down on the other; reference "
+                 "samples at full scale and beside the rounding steps of their square and cube, "
+                 "errors of up to about 90,000, lane shifts 1 and 3, every filter tap in use "
+                 "(bit 10 of h_p1 set on channels 0 and 1), inverted feedback gain on channels "
+                 "2 and 3, every written "
+                 "coefficient read back, a write to address 0x001 of the top that leaves the "
+                 "estimator idle, and a start refused while an arm is on its way",
+        "rounding": "sums of channels 0 and 2 round up at even indices and down at odd ones, "
+                    "channels 1 and 3 the other way round",
+    })
+    seen = [it["sums"] for it in LAST_RUN["model"].estimator.iterations]
+    if seen != targets:
+        raise ValueError(f"the model's block sums {seen} are not the planned {targets}")
+    return result
 
 
 @case("top_packets")

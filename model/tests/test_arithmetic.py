@@ -1,9 +1,11 @@
 import math
+import random
 
 from model.channel import ChannelInputs, ChannelModel
 from model.corrector import corrector_sum, correct_word, cube, square
 from model.decoder import OP_READ, OP_WRITE, header, status_word
-from model.estimator import Setting, iteration_cycles, update
+from model.block_sums import block_sums, edge_sum, update_shift
+from model.estimator import Setting, accumulate, iteration_cycles, update
 from model.fixed import pack_lanes, unpack_lanes
 from model.mixer import mix
 from model.nco import NcoLoop, Profile, derived_terms
@@ -120,6 +122,22 @@ def test_estimator_rounding():
 def test_estimator_step_per_order():
     setting = Setting(second_step=2, third_step=3)
     assert update([0] * 6, [2**22] * 6, setting) == [-2, -2, -2, -1, -1, -1]
+
+
+def test_block_sums_match_the_estimator():
+    generator = random.Random(5)
+    reference = [generator.randint(-32767, 32767) for _ in range(40)]
+    feedback = [generator.randint(-32768, 32767) for _ in range(40)]
+    setting = Setting(lane_shift=2, h_minus=-300, h_zero=200, h_plus=1500)
+    assert block_sums(reference, feedback, 2, setting, 3) == accumulate(reference, feedback, setting, 3)
+
+
+def test_edge_sums_round_up_and_down():
+    setting = Setting(second_step=0, third_step=15)
+    for quotient in (-5, 0, 7):
+        sums = [edge_sum(quotient, update_shift(setting, 0, 1), True),
+                edge_sum(quotient, update_shift(setting, 1, 1), False)]
+        assert update([0, 0], sums, setting) == [-quotient - 1, -quotient]
 
 
 def test_iteration_cycles():
