@@ -15,8 +15,8 @@ TOP_BENCH = tb/dpd_bench_pkg.sv tb/passthrough_checker.sv tb/alphecca_dpd_tb.sv
 CHANNEL_BENCH = tb/dpd_channel_tb.sv
 
 # runs, named after their case unless TOP_TEST_run says otherwise
-TOP_RUNS ?= top_workload top_resets reset_values top_hops top_ring top_overrun top_iteration top_corners \
-  top_packets top_packets_backpressure
+TOP_RUNS ?= top_workload top_resets reset_values top_hops top_ring top_overrun top_iteration top_rounding top_corners \
+  top_packets top_packets_backpressure top_test_mode
 CHANNEL_RUNS ?= ch_workload ch_datapath ch_nco ch_coefficients ch_ring ch_collision ch_readback ch_reset
 TOP_TEST_top_packets_backpressure = top_packets
 TOP_ARGS_top_packets_backpressure = +backpressure
