@@ -1,5 +1,5 @@
 # outline
-set die_width 90.72
+set die_width 66.96
 set die_height 247.86
 set core_margin 1.08
 
@@ -17,7 +17,7 @@ set sram_gap 4.32
 
 # NCO loop under the hop pins
 set nco_cells {u_loop.*}
-set nco_centre 0.57
+set nco_centre 0.49
 set nco_size 24
 
 # scan

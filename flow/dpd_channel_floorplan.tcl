@@ -43,10 +43,10 @@ proc edge {from to} {
   format %.2f-%.2f [expr {$::core_margin + $from * ($::column_left - $::core_margin)}] \
     [expr {$::core_margin + $to * ($::column_left - $::core_margin)}]
 }
-set_io_pin_constraint -pin_names [get_ports {smp_*}] -region top:[edge 0.0 0.52]
-set_io_pin_constraint -pin_names [get_ports {hop_* rst_n clk_tx scan_* test_mode}] -region top:[edge 0.52 0.62]
-set_io_pin_constraint -pin_names [get_ports {reg_req_* reg_rsp_*}] -region top:[edge 0.62 0.81]
-set_io_pin_constraint -pin_names [get_ports {est_* rb_*}] -region top:[edge 0.81 1.0]
+set_io_pin_constraint -pin_names [get_ports {smp_*}] -region top:[edge 0.0 0.45]
+set_io_pin_constraint -pin_names [get_ports {hop_* rst_n clk_tx scan_* test_mode}] -region top:[edge 0.45 0.53]
+set_io_pin_constraint -pin_names [get_ports {reg_req_* reg_rsp_*}] -region top:[edge 0.53 0.76]
+set_io_pin_constraint -pin_names [get_ports {est_* rb_*}] -region top:[edge 0.76 1.0]
 set_io_pin_constraint -pin_names [get_ports {dac_*}] -region bottom:[edge 0.0 1.0]
 foreach bus {smp_data dac_data rb_data reg_req_addr reg_req_wdata reg_rsp_data} {
   set_io_pin_constraint -pin_names [get_ports "$bus\[*\]"] -group -order

@@ -1,5 +1,5 @@
 # outline
-set die_width 116.64
+set die_width 71.28
 set die_height 247.86
 set core_margin 1.08
 

@@ -141,55 +141,55 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 against = "mean"
 
-# feed points where the top's M7 straps cross the M6 supply pins
+# feed points where the top's M7 straps cross the M6 supply pins, written by scripts/power_sources.py from the floorplan
 [power]
 sources.VDD = [
-  ["M6", 2.400, 246.780], ["M6", 12.000, 246.780], ["M6", 21.600, 246.780], ["M6", 31.200, 246.780], ["M6", 40.800, 246.780], ["M6", 50.400, 246.780], ["M6", 60.000, 246.780], ["M6", 69.600, 246.780], ["M6", 79.200, 246.780], ["M6", 88.800, 246.780],
-  ["M6", 2.400, 235.980], ["M6", 12.000, 235.980], ["M6", 21.600, 235.980], ["M6", 31.200, 235.980], ["M6", 40.800, 235.980], ["M6", 50.400, 235.980], ["M6", 60.000, 235.980], ["M6", 69.600, 235.980], ["M6", 79.200, 235.980], ["M6", 88.800, 235.980],
-  ["M6", 2.400, 225.180], ["M6", 12.000, 225.180], ["M6", 21.600, 225.180], ["M6", 31.200, 225.180], ["M6", 40.800, 225.180], ["M6", 50.400, 225.180], ["M6", 60.000, 225.180], ["M6", 69.600, 225.180], ["M6", 79.200, 225.180], ["M6", 88.800, 225.180],
-  ["M6", 2.400, 214.380], ["M6", 12.000, 214.380], ["M6", 21.600, 214.380], ["M6", 31.200, 214.380], ["M6", 40.800, 214.380], ["M6", 50.400, 214.380], ["M6", 60.000, 214.380], ["M6", 69.600, 214.380], ["M6", 79.200, 214.380], ["M6", 88.800, 214.380],
-  ["M6", 2.400, 203.580], ["M6", 12.000, 203.580], ["M6", 21.600, 203.580], ["M6", 31.200, 203.580], ["M6", 40.800, 203.580], ["M6", 50.400, 203.580], ["M6", 60.000, 203.580], ["M6", 69.600, 203.580], ["M6", 79.200, 203.580], ["M6", 88.800, 203.580],
-  ["M6", 2.400, 192.780], ["M6", 12.000, 192.780], ["M6", 21.600, 192.780], ["M6", 31.200, 192.780], ["M6", 40.800, 192.780], ["M6", 50.400, 192.780], ["M6", 60.000, 192.780], ["M6", 69.600, 192.780], ["M6", 79.200, 192.780], ["M6", 88.800, 192.780],
-  ["M6", 2.400, 181.980], ["M6", 12.000, 181.980], ["M6", 21.600, 181.980], ["M6", 31.200, 181.980], ["M6", 40.800, 181.980], ["M6", 50.400, 181.980], ["M6", 60.000, 181.980], ["M6", 69.600, 181.980], ["M6", 79.200, 181.980], ["M6", 88.800, 181.980],
-  ["M6", 2.400, 171.180], ["M6", 12.000, 171.180], ["M6", 21.600, 171.180], ["M6", 31.200, 171.180], ["M6", 40.800, 171.180], ["M6", 50.400, 171.180], ["M6", 60.000, 171.180], ["M6", 69.600, 171.180], ["M6", 79.200, 171.180], ["M6", 88.800, 171.180],
-  ["M6", 2.400, 160.380], ["M6", 12.000, 160.380], ["M6", 21.600, 160.380], ["M6", 31.200, 160.380], ["M6", 40.800, 160.380], ["M6", 50.400, 160.380], ["M6", 60.000, 160.380], ["M6", 69.600, 160.380], ["M6", 79.200, 160.380], ["M6", 88.800, 160.380],
-  ["M6", 2.400, 149.580], ["M6", 12.000, 149.580], ["M6", 21.600, 149.580], ["M6", 31.200, 149.580], ["M6", 40.800, 149.580], ["M6", 50.400, 149.580], ["M6", 60.000, 149.580], ["M6", 69.600, 149.580], ["M6", 79.200, 149.580], ["M6", 88.800, 149.580],
-  ["M6", 2.400, 138.780], ["M6", 12.000, 138.780], ["M6", 21.600, 138.780], ["M6", 31.200, 138.780], ["M6", 40.800, 138.780], ["M6", 50.400, 138.780], ["M6", 60.000, 138.780], ["M6", 69.600, 138.780], ["M6", 79.200, 138.780], ["M6", 88.800, 138.780],
-  ["M6", 2.400, 127.980], ["M6", 12.000, 127.980], ["M6", 21.600, 127.980], ["M6", 31.200, 127.980], ["M6", 40.800, 127.980], ["M6", 50.400, 127.980], ["M6", 60.000, 127.980], ["M6", 69.600, 127.980], ["M6", 79.200, 127.980], ["M6", 88.800, 127.980],
-  ["M6", 2.400, 117.180], ["M6", 12.000, 117.180], ["M6", 21.600, 117.180], ["M6", 31.200, 117.180], ["M6", 40.800, 117.180], ["M6", 50.400, 117.180], ["M6", 60.000, 117.180], ["M6", 69.600, 117.180], ["M6", 79.200, 117.180], ["M6", 88.800, 117.180],
-  ["M6", 2.400, 106.380], ["M6", 12.000, 106.380], ["M6", 21.600, 106.380], ["M6", 31.200, 106.380], ["M6", 40.800, 106.380], ["M6", 50.400, 106.380], ["M6", 60.000, 106.380], ["M6", 69.600, 106.380], ["M6", 79.200, 106.380], ["M6", 88.800, 106.380],
-  ["M6", 2.400, 95.580], ["M6", 12.000, 95.580], ["M6", 21.600, 95.580], ["M6", 31.200, 95.580], ["M6", 40.800, 95.580], ["M6", 50.400, 95.580], ["M6", 60.000, 95.580], ["M6", 69.600, 95.580], ["M6", 79.200, 95.580], ["M6", 88.800, 95.580],
-  ["M6", 2.400, 84.780], ["M6", 12.000, 84.780], ["M6", 21.600, 84.780], ["M6", 31.200, 84.780], ["M6", 40.800, 84.780], ["M6", 50.400, 84.780], ["M6", 60.000, 84.780], ["M6", 69.600, 84.780], ["M6", 79.200, 84.780], ["M6", 88.800, 84.780],
-  ["M6", 2.400, 73.980], ["M6", 12.000, 73.980], ["M6", 21.600, 73.980], ["M6", 31.200, 73.980], ["M6", 40.800, 73.980], ["M6", 50.400, 73.980], ["M6", 60.000, 73.980], ["M6", 69.600, 73.980], ["M6", 79.200, 73.980], ["M6", 88.800, 73.980],
-  ["M6", 2.400, 63.180], ["M6", 12.000, 63.180], ["M6", 21.600, 63.180], ["M6", 31.200, 63.180], ["M6", 40.800, 63.180], ["M6", 50.400, 63.180], ["M6", 60.000, 63.180], ["M6", 69.600, 63.180], ["M6", 79.200, 63.180], ["M6", 88.800, 63.180],
-  ["M6", 2.400, 52.380], ["M6", 12.000, 52.380], ["M6", 21.600, 52.380], ["M6", 31.200, 52.380], ["M6", 40.800, 52.380], ["M6", 50.400, 52.380], ["M6", 60.000, 52.380], ["M6", 69.600, 52.380], ["M6", 79.200, 52.380], ["M6", 88.800, 52.380],
-  ["M6", 2.400, 41.580], ["M6", 12.000, 41.580], ["M6", 21.600, 41.580], ["M6", 31.200, 41.580], ["M6", 40.800, 41.580], ["M6", 50.400, 41.580], ["M6", 60.000, 41.580], ["M6", 69.600, 41.580], ["M6", 79.200, 41.580], ["M6", 88.800, 41.580],
-  ["M6", 2.400, 30.780], ["M6", 12.000, 30.780], ["M6", 21.600, 30.780], ["M6", 31.200, 30.780], ["M6", 40.800, 30.780], ["M6", 50.400, 30.780], ["M6", 60.000, 30.780], ["M6", 69.600, 30.780], ["M6", 79.200, 30.780], ["M6", 88.800, 30.780],
-  ["M6", 2.400, 19.980], ["M6", 12.000, 19.980], ["M6", 21.600, 19.980], ["M6", 31.200, 19.980], ["M6", 40.800, 19.980], ["M6", 50.400, 19.980], ["M6", 60.000, 19.980], ["M6", 69.600, 19.980], ["M6", 79.200, 19.980], ["M6", 88.800, 19.980],
-  ["M6", 2.400, 9.180], ["M6", 12.000, 9.180], ["M6", 21.600, 9.180], ["M6", 31.200, 9.180], ["M6", 40.800, 9.180], ["M6", 50.400, 9.180], ["M6", 60.000, 9.180], ["M6", 69.600, 9.180], ["M6", 79.200, 9.180], ["M6", 88.800, 9.180],
+  ["M6", 2.400, 246.780], ["M6", 12.000, 246.780], ["M6", 21.600, 246.780], ["M6", 31.200, 246.780], ["M6", 40.800, 246.780], ["M6", 50.400, 246.780], ["M6", 60.000, 246.780],
+  ["M6", 2.400, 235.980], ["M6", 12.000, 235.980], ["M6", 21.600, 235.980], ["M6", 31.200, 235.980], ["M6", 40.800, 235.980], ["M6", 50.400, 235.980], ["M6", 60.000, 235.980],
+  ["M6", 2.400, 225.180], ["M6", 12.000, 225.180], ["M6", 21.600, 225.180], ["M6", 31.200, 225.180], ["M6", 40.800, 225.180], ["M6", 50.400, 225.180], ["M6", 60.000, 225.180],
+  ["M6", 2.400, 214.380], ["M6", 12.000, 214.380], ["M6", 21.600, 214.380], ["M6", 31.200, 214.380], ["M6", 40.800, 214.380], ["M6", 50.400, 214.380], ["M6", 60.000, 214.380],
+  ["M6", 2.400, 203.580], ["M6", 12.000, 203.580], ["M6", 21.600, 203.580], ["M6", 31.200, 203.580], ["M6", 40.800, 203.580], ["M6", 50.400, 203.580], ["M6", 60.000, 203.580],
+  ["M6", 2.400, 192.780], ["M6", 12.000, 192.780], ["M6", 21.600, 192.780], ["M6", 31.200, 192.780], ["M6", 40.800, 192.780], ["M6", 50.400, 192.780], ["M6", 60.000, 192.780],
+  ["M6", 2.400, 181.980], ["M6", 12.000, 181.980], ["M6", 21.600, 181.980], ["M6", 31.200, 181.980], ["M6", 40.800, 181.980], ["M6", 50.400, 181.980], ["M6", 60.000, 181.980],
+  ["M6", 2.400, 171.180], ["M6", 12.000, 171.180], ["M6", 21.600, 171.180], ["M6", 31.200, 171.180], ["M6", 40.800, 171.180], ["M6", 50.400, 171.180], ["M6", 60.000, 171.180],
+  ["M6", 2.400, 160.380], ["M6", 12.000, 160.380], ["M6", 21.600, 160.380], ["M6", 31.200, 160.380], ["M6", 40.800, 160.380], ["M6", 50.400, 160.380], ["M6", 60.000, 160.380],
+  ["M6", 2.400, 149.580], ["M6", 12.000, 149.580], ["M6", 21.600, 149.580], ["M6", 31.200, 149.580], ["M6", 40.800, 149.580], ["M6", 50.400, 149.580], ["M6", 60.000, 149.580],
+  ["M6", 2.400, 138.780], ["M6", 12.000, 138.780], ["M6", 21.600, 138.780], ["M6", 31.200, 138.780], ["M6", 40.800, 138.780], ["M6", 50.400, 138.780], ["M6", 60.000, 138.780],
+  ["M6", 2.400, 127.980], ["M6", 12.000, 127.980], ["M6", 21.600, 127.980], ["M6", 31.200, 127.980], ["M6", 40.800, 127.980], ["M6", 50.400, 127.980], ["M6", 60.000, 127.980],
+  ["M6", 2.400, 117.180], ["M6", 12.000, 117.180], ["M6", 21.600, 117.180], ["M6", 31.200, 117.180], ["M6", 40.800, 117.180], ["M6", 50.400, 117.180], ["M6", 60.000, 117.180],
+  ["M6", 2.400, 106.380], ["M6", 12.000, 106.380], ["M6", 21.600, 106.380], ["M6", 31.200, 106.380], ["M6", 40.800, 106.380], ["M6", 50.400, 106.380], ["M6", 60.000, 106.380],
+  ["M6", 2.400, 95.580], ["M6", 12.000, 95.580], ["M6", 21.600, 95.580], ["M6", 31.200, 95.580], ["M6", 40.800, 95.580], ["M6", 50.400, 95.580], ["M6", 60.000, 95.580],
+  ["M6", 2.400, 84.780], ["M6", 12.000, 84.780], ["M6", 21.600, 84.780], ["M6", 31.200, 84.780], ["M6", 40.800, 84.780], ["M6", 50.400, 84.780], ["M6", 60.000, 84.780],
+  ["M6", 2.400, 73.980], ["M6", 12.000, 73.980], ["M6", 21.600, 73.980], ["M6", 31.200, 73.980], ["M6", 40.800, 73.980], ["M6", 50.400, 73.980], ["M6", 60.000, 73.980],
+  ["M6", 2.400, 63.180], ["M6", 12.000, 63.180], ["M6", 21.600, 63.180], ["M6", 31.200, 63.180], ["M6", 40.800, 63.180], ["M6", 50.400, 63.180], ["M6", 60.000, 63.180],
+  ["M6", 2.400, 52.380], ["M6", 12.000, 52.380], ["M6", 21.600, 52.380], ["M6", 31.200, 52.380], ["M6", 40.800, 52.380], ["M6", 50.400, 52.380], ["M6", 60.000, 52.380],
+  ["M6", 2.400, 41.580], ["M6", 12.000, 41.580], ["M6", 21.600, 41.580], ["M6", 31.200, 41.580], ["M6", 40.800, 41.580], ["M6", 50.400, 41.580], ["M6", 60.000, 41.580],
+  ["M6", 2.400, 30.780], ["M6", 12.000, 30.780], ["M6", 21.600, 30.780], ["M6", 31.200, 30.780], ["M6", 40.800, 30.780], ["M6", 50.400, 30.780], ["M6", 60.000, 30.780],
+  ["M6", 2.400, 19.980], ["M6", 12.000, 19.980], ["M6", 21.600, 19.980], ["M6", 31.200, 19.980], ["M6", 40.800, 19.980], ["M6", 50.400, 19.980], ["M6", 60.000, 19.980],
+  ["M6", 2.400, 9.180], ["M6", 12.000, 9.180], ["M6", 21.600, 9.180], ["M6", 31.200, 9.180], ["M6", 40.800, 9.180], ["M6", 50.400, 9.180], ["M6", 60.000, 9.180],
 ]
 sources.VSS = [
-  ["M6", 7.200, 241.380], ["M6", 16.800, 241.380], ["M6", 26.400, 241.380], ["M6", 36.000, 241.380], ["M6", 45.600, 241.380], ["M6", 55.200, 241.380], ["M6", 64.800, 241.380], ["M6", 74.400, 241.380], ["M6", 84.000, 241.380],
-  ["M6", 7.200, 230.580], ["M6", 16.800, 230.580], ["M6", 26.400, 230.580], ["M6", 36.000, 230.580], ["M6", 45.600, 230.580], ["M6", 55.200, 230.580], ["M6", 64.800, 230.580], ["M6", 74.400, 230.580], ["M6", 84.000, 230.580],
-  ["M6", 7.200, 219.780], ["M6", 16.800, 219.780], ["M6", 26.400, 219.780], ["M6", 36.000, 219.780], ["M6", 45.600, 219.780], ["M6", 55.200, 219.780], ["M6", 64.800, 219.780], ["M6", 74.400, 219.780], ["M6", 84.000, 219.780],
-  ["M6", 7.200, 208.980], ["M6", 16.800, 208.980], ["M6", 26.400, 208.980], ["M6", 36.000, 208.980], ["M6", 45.600, 208.980], ["M6", 55.200, 208.980], ["M6", 64.800, 208.980], ["M6", 74.400, 208.980], ["M6", 84.000, 208.980],
-  ["M6", 7.200, 198.180], ["M6", 16.800, 198.180], ["M6", 26.400, 198.180], ["M6", 36.000, 198.180], ["M6", 45.600, 198.180], ["M6", 55.200, 198.180], ["M6", 64.800, 198.180], ["M6", 74.400, 198.180], ["M6", 84.000, 198.180],
-  ["M6", 7.200, 187.380], ["M6", 16.800, 187.380], ["M6", 26.400, 187.380], ["M6", 36.000, 187.380], ["M6", 45.600, 187.380], ["M6", 55.200, 187.380], ["M6", 64.800, 187.380], ["M6", 74.400, 187.380], ["M6", 84.000, 187.380],
-  ["M6", 7.200, 176.580], ["M6", 16.800, 176.580], ["M6", 26.400, 176.580], ["M6", 36.000, 176.580], ["M6", 45.600, 176.580], ["M6", 55.200, 176.580], ["M6", 64.800, 176.580], ["M6", 74.400, 176.580], ["M6", 84.000, 176.580],
-  ["M6", 7.200, 165.780], ["M6", 16.800, 165.780], ["M6", 26.400, 165.780], ["M6", 36.000, 165.780], ["M6", 45.600, 165.780], ["M6", 55.200, 165.780], ["M6", 64.800, 165.780], ["M6", 74.400, 165.780], ["M6", 84.000, 165.780],
-  ["M6", 7.200, 154.980], ["M6", 16.800, 154.980], ["M6", 26.400, 154.980], ["M6", 36.000, 154.980], ["M6", 45.600, 154.980], ["M6", 55.200, 154.980], ["M6", 64.800, 154.980], ["M6", 74.400, 154.980], ["M6", 84.000, 154.980],
-  ["M6", 7.200, 144.180], ["M6", 16.800, 144.180], ["M6", 26.400, 144.180], ["M6", 36.000, 144.180], ["M6", 45.600, 144.180], ["M6", 55.200, 144.180], ["M6", 64.800, 144.180], ["M6", 74.400, 144.180], ["M6", 84.000, 144.180],
-  ["M6", 7.200, 133.380], ["M6", 16.800, 133.380], ["M6", 26.400, 133.380], ["M6", 36.000, 133.380], ["M6", 45.600, 133.380], ["M6", 55.200, 133.380], ["M6", 64.800, 133.380], ["M6", 74.400, 133.380], ["M6", 84.000, 133.380],
-  ["M6", 7.200, 122.580], ["M6", 16.800, 122.580], ["M6", 26.400, 122.580], ["M6", 36.000, 122.580], ["M6", 45.600, 122.580], ["M6", 55.200, 122.580], ["M6", 64.800, 122.580], ["M6", 74.400, 122.580], ["M6", 84.000, 122.580],
-  ["M6", 7.200, 111.780], ["M6", 16.800, 111.780], ["M6", 26.400, 111.780], ["M6", 36.000, 111.780], ["M6", 45.600, 111.780], ["M6", 55.200, 111.780], ["M6", 64.800, 111.780], ["M6", 74.400, 111.780], ["M6", 84.000, 111.780],
-  ["M6", 7.200, 100.980], ["M6", 16.800, 100.980], ["M6", 26.400, 100.980], ["M6", 36.000, 100.980], ["M6", 45.600, 100.980], ["M6", 55.200, 100.980], ["M6", 64.800, 100.980], ["M6", 74.400, 100.980], ["M6", 84.000, 100.980],
-  ["M6", 7.200, 90.180], ["M6", 16.800, 90.180], ["M6", 26.400, 90.180], ["M6", 36.000, 90.180], ["M6", 45.600, 90.180], ["M6", 55.200, 90.180], ["M6", 64.800, 90.180], ["M6", 74.400, 90.180], ["M6", 84.000, 90.180],
-  ["M6", 7.200, 79.380], ["M6", 16.800, 79.380], ["M6", 26.400, 79.380], ["M6", 36.000, 79.380], ["M6", 45.600, 79.380], ["M6", 55.200, 79.380], ["M6", 64.800, 79.380], ["M6", 74.400, 79.380], ["M6", 84.000, 79.380],
-  ["M6", 7.200, 68.580], ["M6", 16.800, 68.580], ["M6", 26.400, 68.580], ["M6", 36.000, 68.580], ["M6", 45.600, 68.580], ["M6", 55.200, 68.580], ["M6", 64.800, 68.580], ["M6", 74.400, 68.580], ["M6", 84.000, 68.580],
-  ["M6", 7.200, 57.780], ["M6", 16.800, 57.780], ["M6", 26.400, 57.780], ["M6", 36.000, 57.780], ["M6", 45.600, 57.780], ["M6", 55.200, 57.780], ["M6", 64.800, 57.780], ["M6", 74.400, 57.780], ["M6", 84.000, 57.780],
-  ["M6", 7.200, 46.980], ["M6", 16.800, 46.980], ["M6", 26.400, 46.980], ["M6", 36.000, 46.980], ["M6", 45.600, 46.980], ["M6", 55.200, 46.980], ["M6", 64.800, 46.980], ["M6", 74.400, 46.980], ["M6", 84.000, 46.980],
-  ["M6", 7.200, 36.180], ["M6", 16.800, 36.180], ["M6", 26.400, 36.180], ["M6", 36.000, 36.180], ["M6", 45.600, 36.180], ["M6", 55.200, 36.180], ["M6", 64.800, 36.180], ["M6", 74.400, 36.180], ["M6", 84.000, 36.180],
-  ["M6", 7.200, 25.380], ["M6", 16.800, 25.380], ["M6", 26.400, 25.380], ["M6", 36.000, 25.380], ["M6", 45.600, 25.380], ["M6", 55.200, 25.380], ["M6", 64.800, 25.380], ["M6", 74.400, 25.380], ["M6", 84.000, 25.380],
-  ["M6", 7.200, 14.580], ["M6", 16.800, 14.580], ["M6", 26.400, 14.580], ["M6", 36.000, 14.580], ["M6", 45.600, 14.580], ["M6", 55.200, 14.580], ["M6", 64.800, 14.580], ["M6", 74.400, 14.580], ["M6", 84.000, 14.580],
-  ["M6", 7.200, 3.780], ["M6", 16.800, 3.780], ["M6", 26.400, 3.780], ["M6", 36.000, 3.780], ["M6", 45.600, 3.780], ["M6", 55.200, 3.780], ["M6", 64.800, 3.780], ["M6", 74.400, 3.780], ["M6", 84.000, 3.780],
+  ["M6", 7.200, 241.380], ["M6", 16.800, 241.380], ["M6", 26.400, 241.380], ["M6", 36.000, 241.380], ["M6", 45.600, 241.380], ["M6", 55.200, 241.380], ["M6", 64.800, 241.380],
+  ["M6", 7.200, 230.580], ["M6", 16.800, 230.580], ["M6", 26.400, 230.580], ["M6", 36.000, 230.580], ["M6", 45.600, 230.580], ["M6", 55.200, 230.580], ["M6", 64.800, 230.580],
+  ["M6", 7.200, 219.780], ["M6", 16.800, 219.780], ["M6", 26.400, 219.780], ["M6", 36.000, 219.780], ["M6", 45.600, 219.780], ["M6", 55.200, 219.780], ["M6", 64.800, 219.780],
+  ["M6", 7.200, 208.980], ["M6", 16.800, 208.980], ["M6", 26.400, 208.980], ["M6", 36.000, 208.980], ["M6", 45.600, 208.980], ["M6", 55.200, 208.980], ["M6", 64.800, 208.980],
+  ["M6", 7.200, 198.180], ["M6", 16.800, 198.180], ["M6", 26.400, 198.180], ["M6", 36.000, 198.180], ["M6", 45.600, 198.180], ["M6", 55.200, 198.180], ["M6", 64.800, 198.180],
+  ["M6", 7.200, 187.380], ["M6", 16.800, 187.380], ["M6", 26.400, 187.380], ["M6", 36.000, 187.380], ["M6", 45.600, 187.380], ["M6", 55.200, 187.380], ["M6", 64.800, 187.380],
+  ["M6", 7.200, 176.580], ["M6", 16.800, 176.580], ["M6", 26.400, 176.580], ["M6", 36.000, 176.580], ["M6", 45.600, 176.580], ["M6", 55.200, 176.580], ["M6", 64.800, 176.580],
+  ["M6", 7.200, 165.780], ["M6", 16.800, 165.780], ["M6", 26.400, 165.780], ["M6", 36.000, 165.780], ["M6", 45.600, 165.780], ["M6", 55.200, 165.780], ["M6", 64.800, 165.780],
+  ["M6", 7.200, 154.980], ["M6", 16.800, 154.980], ["M6", 26.400, 154.980], ["M6", 36.000, 154.980], ["M6", 45.600, 154.980], ["M6", 55.200, 154.980], ["M6", 64.800, 154.980],
+  ["M6", 7.200, 144.180], ["M6", 16.800, 144.180], ["M6", 26.400, 144.180], ["M6", 36.000, 144.180], ["M6", 45.600, 144.180], ["M6", 55.200, 144.180], ["M6", 64.800, 144.180],
+  ["M6", 7.200, 133.380], ["M6", 16.800, 133.380], ["M6", 26.400, 133.380], ["M6", 36.000, 133.380], ["M6", 45.600, 133.380], ["M6", 55.200, 133.380], ["M6", 64.800, 133.380],
+  ["M6", 7.200, 122.580], ["M6", 16.800, 122.580], ["M6", 26.400, 122.580], ["M6", 36.000, 122.580], ["M6", 45.600, 122.580], ["M6", 55.200, 122.580], ["M6", 64.800, 122.580],
+  ["M6", 7.200, 111.780], ["M6", 16.800, 111.780], ["M6", 26.400, 111.780], ["M6", 36.000, 111.780], ["M6", 45.600, 111.780], ["M6", 55.200, 111.780], ["M6", 64.800, 111.780],
+  ["M6", 7.200, 100.980], ["M6", 16.800, 100.980], ["M6", 26.400, 100.980], ["M6", 36.000, 100.980], ["M6", 45.600, 100.980], ["M6", 55.200, 100.980], ["M6", 64.800, 100.980],
+  ["M6", 7.200, 90.180], ["M6", 16.800, 90.180], ["M6", 26.400, 90.180], ["M6", 36.000, 90.180], ["M6", 45.600, 90.180], ["M6", 55.200, 90.180], ["M6", 64.800, 90.180],
+  ["M6", 7.200, 79.380], ["M6", 16.800, 79.380], ["M6", 26.400, 79.380], ["M6", 36.000, 79.380], ["M6", 45.600, 79.380], ["M6", 55.200, 79.380], ["M6", 64.800, 79.380],
+  ["M6", 7.200, 68.580], ["M6", 16.800, 68.580], ["M6", 26.400, 68.580], ["M6", 36.000, 68.580], ["M6", 45.600, 68.580], ["M6", 55.200, 68.580], ["M6", 64.800, 68.580],
+  ["M6", 7.200, 57.780], ["M6", 16.800, 57.780], ["M6", 26.400, 57.780], ["M6", 36.000, 57.780], ["M6", 45.600, 57.780], ["M6", 55.200, 57.780], ["M6", 64.800, 57.780],
+  ["M6", 7.200, 46.980], ["M6", 16.800, 46.980], ["M6", 26.400, 46.980], ["M6", 36.000, 46.980], ["M6", 45.600, 46.980], ["M6", 55.200, 46.980], ["M6", 64.800, 46.980],
+  ["M6", 7.200, 36.180], ["M6", 16.800, 36.180], ["M6", 26.400, 36.180], ["M6", 36.000, 36.180], ["M6", 45.600, 36.180], ["M6", 55.200, 36.180], ["M6", 64.800, 36.180],
+  ["M6", 7.200, 25.380], ["M6", 16.800, 25.380], ["M6", 26.400, 25.380], ["M6", 36.000, 25.380], ["M6", 45.600, 25.380], ["M6", 55.200, 25.380], ["M6", 64.800, 25.380],
+  ["M6", 7.200, 14.580], ["M6", 16.800, 14.580], ["M6", 26.400, 14.580], ["M6", 36.000, 14.580], ["M6", 45.600, 14.580], ["M6", 55.200, 14.580], ["M6", 64.800, 14.580],
+  ["M6", 7.200, 3.780], ["M6", 16.800, 3.780], ["M6", 26.400, 3.780], ["M6", 36.000, 3.780], ["M6", 45.600, 3.780], ["M6", 55.200, 3.780], ["M6", 64.800, 3.780],
 ]
