@@ -5,7 +5,33 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# A route left with violations can't be extracted, so it goes on unchanged and its
+# markers the router left, and the cells within a micron of them
+proc router_markers {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells [dict create]
+  set count 0
+  if {![file exists $report]} { return [list 0 {}] }
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
+    incr count
+    set box [lmap value [list [expr {$x1 - 1.0}] [expr {$y1 - 1.0}] [expr {$x2 + 1.0}] [expr {$y2 + 1.0}]] { expr {round($value * $dbu)} }]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst isFixed] || [string match TAPCELL* [[$inst getMaster] getName]]} continue
+      set cell [$inst getBBox]
+      if {[$cell xMax] >= [lindex $box 0] && [$cell xMin] <= [lindex $box 2] && [$cell yMax] >= [lindex $box 1] && [$cell yMin] <= [lindex $box 3]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  close $stream
+  list $count [dict values $cells]
+}
+lassign [router_markers $build/route_drc.rpt] marker_count marked
+puts "eco: $marker_count router markers, [llength $marked] cells beside them"
+
+# A route left with shorts can't be extracted, so it goes on unchanged and its
 # violations stay in route_drc.rpt.
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "eco: no extraction ($message), routed database kept as it stands"
@@ -22,7 +48,8 @@ set eco_setup_margin 2.0
 set eco_hold_margin 5.0
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+set mend_timing [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin}]
+if {!$mend_timing && $marker_count == 0} {
   puts "eco: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, nothing to mend"
   save_stage eco
   exit
@@ -35,9 +62,27 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_setup $eco_setup_margin
-repair_hold $eco_hold_margin
+if {$mend_timing} {
+  repair_setup $eco_setup_margin
+  repair_hold $eco_hold_margin
+}
+
+# Cells beside a marker get three free sites on each side and are placed again, while every
+# other routed cell stays where it is.
+set held {}
+if {[llength $marked]} {
+  set_placement_padding -instances [lmap inst $marked { $inst getName }] -left 3 -right 3
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $marked} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 global_route -end_incremental
 
 # wires of nets on new, resized or moved cells are routed again
@@ -47,6 +92,12 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach inst $marked {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
