@@ -35,6 +35,7 @@ puts "eco: $marker_count router markers, [llength $marked] cells beside them"
 # violations stay in route_drc.rpt.
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "eco: no extraction ($message), routed database kept as it stands"
+  file copy -force $build/route_drc.rpt $build/eco_drc.rpt
   save_stage eco
   exit
 }
@@ -51,6 +52,7 @@ set hold [sta::worst_slack -min]
 set mend_timing [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin}]
 if {!$mend_timing && $marker_count == 0} {
   puts "eco: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, nothing to mend"
+  file copy -force $build/route_drc.rpt $build/eco_drc.rpt
   save_stage eco
   exit
 }

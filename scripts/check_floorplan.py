@@ -272,7 +272,8 @@ def check_partitions(report, block, targets, settings):
     for name, box in zip(wanted, boxes):
         over = [x for x in straps if box.xMin() <= x <= box.xMax()]
         seen[name] = [round((x - box.xMin()) / 1000, 3) for x in over]
-    shapes = {tuple(offsets[:len(seen["u_est"])]) for offsets in seen.values()}
+    common = min(len(offsets) for offsets in seen.values())
+    shapes = {tuple(offsets[:common]) for offsets in seen.values()}
     uneven = sorted({round(b - a, 3) for offsets in seen.values() for a, b in zip(offsets, offsets[1:])} - {round(pitch, 3)})
     # a strap across a partition's side edge gets vias from both grids that break the cut spacing
     clearance = round((number(settings, "supply_width") / 2 + 0.5) * 1000)

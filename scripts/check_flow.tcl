@@ -96,15 +96,15 @@ foreach net [$block getNets] {
 }
 judge unrouted_nets $unrouted "$unrouted signal nets without wires"
 
-# router violations of the last detailed route
+# router violations of the last detailed route, in the ECO stage or before it
 set violations 0
-if {[file exists $build/route_drc.rpt]} {
-  set stream [open $build/route_drc.rpt]
+if {[file exists $build/eco_drc.rpt]} {
+  set stream [open $build/eco_drc.rpt]
   set violations [regexp -all {violation type} [read $stream]]
   close $stream
   judge router_violations $violations "$violations router DRC violations"
 } else {
-  judge router_violations 1 "route_drc.rpt is missing"
+  judge router_violations 1 "eco_drc.rpt is missing"
 }
 
 # slack at both repair corners
