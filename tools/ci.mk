@@ -6,7 +6,7 @@ CI_THREADS ?= 2
 
 # the layout's own faults: unconstrained ends, unmatched constraints, illegal cells, open supplies,
 # unrouted nets, router violations and negative slack, each failing unless signoff/pending lists it
-check_flow = DESIGN=$(1) laypnr -threads $(THREADS) -exit scripts/check_flow.tcl > build/$(1)/check_flow.log 2>&1; code=$$?; \
+check_flow = DESIGN=$(1) BLOCKS="$(if $(filter alphecca_dpd,$(1)),$(top_blocks))" laypnr -threads $(THREADS) -exit scripts/check_flow.tcl > build/$(1)/check_flow.log 2>&1; code=$$?; \
   grep -E '^(PASS|FAIL|OPEN) |passed, |open items' build/$(1)/check_flow.log; \
   grep -qE '^[0-9]+ passed, ' build/$(1)/check_flow.log || { echo "FAIL check_flow: no closing line"; code=1; }; exit $$code
 
@@ -70,6 +70,7 @@ ci-floorplan: $(addprefix ci-floorplan-,$(CI_LEVELS)) check-floorplan-cases
 
 ci-floorplan-%: ci-flow-% FORCE
 	@$(call if_built,$*,build/$*/placed.odb,$(MAKE) check-floorplan-$*,floorplan check)
+	python3 scripts/power_sources.py $* --check
 
 # equivalence of the last netlist of each level's flow with the RTL
 ci-eqcheck: $(addprefix ci-eqcheck-,$(CI_LEVELS))
