@@ -26,11 +26,13 @@ trim_slvt $slvt_limit $slvt_spare [expr {$setup_margin / 2.0}]
 report_stage global_repair
 
 # a further call goes on from the wires of the last, where a few knots are left
-set top_layer [lindex [split $route_layers -] 1]
+# M1 takes pin access only: a signal wire across a cell's M1 pin stub over its V0 cut breaks
+# the rule that a V0 is exactly as wide as its M1
+lassign [split $route_layers -] bottom_layer top_layer
 proc route_detail {} {
-  global build top_layer
+  global build bottom_layer top_layer
   for {set round 0} {$round < 3} {incr round} {
-    detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer
+    detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     if {[detailed_route_num_drvs] == 0} break
   }
   puts "route: [detailed_route_num_drvs] violations"
