@@ -44,8 +44,9 @@ read_spef $build/eco_before.spef
 report_stage eco_before
 
 # the last misses on extracted wires, mended with a little margin, since this extraction reads
-# a few ps worse than sign-off's
-set eco_setup_margin 2.0
+# a few ps worse than sign-off's; the top keeps more, because its paths into and out of the
+# partitions read worse in flat timing than on the partitions' views
+set eco_setup_margin [expr {$design eq "alphecca_dpd" ? 10.0 : 2.0}]
 set eco_hold_margin 5.0
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

@@ -9,6 +9,11 @@ gds = "build/alphecca_dpd/final.gds"
 [routing]
 top_supply_layer = "M7"
 
+# outline settled at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 125612
+
 # modes
 [[mode]]
 name = "func"

@@ -6,6 +6,11 @@ synth = "build/dpd_channel/synth.v"
 def = "build/dpd_channel/final.def"
 gds = "build/dpd_channel/final.gds"
 
+# outline settled at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16597
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_channel_func.sdc"]

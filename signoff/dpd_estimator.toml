@@ -6,6 +6,11 @@ synth = "build/dpd_estimator/synth.v"
 def = "build/dpd_estimator/final.def"
 gds = "build/dpd_estimator/final.gds"
 
+# outline settled at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 17668
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_estimator_func.sdc"]
