@@ -11,3 +11,18 @@ dpd_channel,setup_slack_ns,0.028296
 dpd_channel,synth_cells,55051
 dpd_channel,timed_endpoints,32388
 dpd_channel,wire_length_um,327694
+dpd_estimator,bench_latency_cycles,14
+dpd_estimator,bench_lms_iteration_cycles,1055
+dpd_estimator,bench_samples_per_cycle,4
+dpd_estimator,cell_area_um2,7968.9
+dpd_estimator,core_area_um2,16982.8
+dpd_estimator,die_area_um2,17667.5
+dpd_estimator,excepted_endpoints,0
+dpd_estimator,exceptions,4
+dpd_estimator,hold_slack_ns,0.009738
+dpd_estimator,period_ns,0.709
+dpd_estimator,power_mw,27.9577
+dpd_estimator,setup_slack_ns,0.029814
+dpd_estimator,synth_cells,60343
+dpd_estimator,timed_endpoints,30370
+dpd_estimator,wire_length_um,287272

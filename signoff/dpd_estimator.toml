@@ -26,6 +26,11 @@ stage = "layout"
 reason = "scan flops, their chains and the lock-up latches are added in layout, and the RTL ties scan_out low"
 
 [[allow]]
+what = "unread_input"
+names = ["reg_req_wdata[12]", "reg_req_wdata[13]", "reg_req_wdata[14]", "reg_req_wdata[15]", "reg_req_wdata[18]", "reg_req_wdata[19]", "reg_req_wdata[20]", "reg_req_wdata[21]", "reg_req_wdata[22]", "reg_req_wdata[23]", "reg_req_wdata[24]", "reg_req_wdata[25]", "reg_req_wdata[26]", "reg_req_wdata[27]", "reg_req_wdata[28]", "reg_req_wdata[29]", "reg_req_wdata[30]", "reg_req_wdata[31]"]
+reason = "the register bus carries 32-bit words, and the estimator's widest register fields end at bit 11 (taps) and bit 17 (lane shift), so these bits are reserved and ignored on writes"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches hold a scan bit for half a cycle where a chain passes from one clock branch to another"
