@@ -1,4 +1,7 @@
 import os
+import re
+import sys
+
 import pya
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
@@ -15,14 +18,28 @@ config.lef_files = (
 )
 config.macro_layout_files = [platform + "/gds/asap7sc7p5t_28_%s_220121a.gds" % flavour for flavour in flavours]
 
-# hardened blocks of a top level come with their own abstract and layout
+# hardened blocks of a top level come with their own abstract and layout; the reader takes
+# relative LEF paths from the DEF's folder and drops a file it can't find with a warning only
 blocks = os.environ.get("BLOCKS", "").split()
-config.lef_files = list(config.lef_files) + ["build/%s/views/%s.lef" % (block, block) for block in blocks]
-config.macro_layout_files = list(config.macro_layout_files) + ["build/%s/views/%s.gds" % (block, block) for block in blocks]
+config.lef_files = list(config.lef_files) + [os.path.abspath("build/%s/views/%s.lef" % (block, block)) for block in blocks]
+config.macro_layout_files = list(config.macro_layout_files) + [os.path.abspath("build/%s/views/%s.gds" % (block, block)) for block in blocks]
 config.read_lef_with_def = False
+
+
+def fail(message):
+    # the layout tool ends with status 0 on SystemExit, so the message and status are given here
+    print("gds: " + message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
 
 layout = pya.Layout()
 layout.read(routed, options)
+
+# every hardened block must arrive drawn, not as the reader's empty stand-in
+for block in blocks:
+    cell = layout.cell(block)
+    if cell is None or cell.bbox().empty():
+        fail("%s has no drawn layout in %s" % (block, routed))
 
 # the SRAM has no drawn view, so its cell stays an empty box
 drawn = set()
@@ -32,14 +49,15 @@ for name in config.macro_layout_files:
     drawn.update(cell.name for cell in cells.each_cell())
 missing = []
 for cell in layout.each_cell():
-    if cell.name == design or cell.name in drawn or "VIA" in cell.name.upper():
+    # a cell that a block's layout brings again under a kit cell's name gets a $N suffix
+    if cell.name == design or re.sub(r"\$\d+$", "", cell.name) in drawn or "VIA" in cell.name.upper():
         continue
     if cell.name.startswith("fakeram"):
         cell.clear()
     else:
         missing.append(cell.name)
 if missing:
-    raise SystemExit("gds: no drawn view for %s" % ", ".join(sorted(missing)[:20]))
+    fail("no drawn view for %s" % ", ".join(sorted(missing)[:20]))
 
 layout.write(gds)
 print("gds: wrote %s with %d cells" % (gds, layout.cells()))
