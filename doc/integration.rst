@@ -122,7 +122,7 @@ IR figure assumes.
    * - M7 strap pitch, each net
      - 9.6 um
    * - largest pitch of the chip's M8 crossings along each strap
-     - 19.2 um, the first within 9.6 um of the south edge
+     - 9.6 um, the first within 4.8 um of the south edge
    * - static IR drop inside the block, fed at those crossings
      - 2.0% of the supply at most (1.4% in a partition plus 0.6% in the top)
    * - power in the sustained workload

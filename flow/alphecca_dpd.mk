@@ -2,8 +2,9 @@ top := alphecca_dpd
 top_blocks := dpd_channel dpd_estimator
 LEVELS += $(top)
 
-# every stage of the top reads the partitions' views
-build/$(top)/%: export BLOCKS = $(top_blocks)
+# every stage of the top reads the partitions' views; a target-specific variable would also
+# reach the partitions' own stages when the top asks for them, so the target decides here
+export BLOCKS = $(if $(filter build/$(top)/%,$@),$(top_blocks))
 top_views := $(foreach block,$(top_blocks),build/$(block)/views/$(block).lef $(foreach corner,SS TT FF,build/$(block)/views/$(block)_$(corner).lib))
 top_gds := $(foreach block,$(top_blocks),build/$(block)/views/$(block).gds)
 

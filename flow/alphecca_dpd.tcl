@@ -27,7 +27,7 @@ set supply_pitch 9.6
 set supply_vdd_offset 2.4
 set supply_vss_offset 7.2
 set supply_width 0.544
-set supply_source_pitch 19.2
+set supply_source_pitch 9.6
 
 # scan
 set scan_chains {clk_tx 4 40 clk_rx 2 44}
