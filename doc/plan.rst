@@ -733,16 +733,14 @@ the same way. The floorplan check holds the placed design to this rule.
 
 The die is 4 (W_A + c) + W_B wide, plus a 4.32 um strip east of the estimator
 for the feedback port buffers and a core margin of 1.08 um on each side. It is
-H + an 8 um south band + a north band of at least 18 um tall, plus the core
+H + a 12 um south band + a north band of at least 18 um tall, plus the core
 margins. The outline is then held at 1.6:1. Height that this adds goes to the
-north band, and width to the strip east of the estimator. H is chosen so that
-the column pitch is a whole number of strap pitches with the channel inside its
-limits and the north band near 18 um.
+north band, and width is shared between the strips west and east of the row,
+which keeps the row centred. H is chosen so that the column pitch is a whole
+number of strap pitches with the channel inside its limits.
 
-The first estimate takes 0.16 um^2 for each synthesized cell. No height gives
-both an 18 um north band and a channel of 2 to 10 um with these areas, so the
-estimate takes a column pitch of 9 strap pitches with a 2.4 um channel and
-lets the outline widen to 1.6:1, which leaves a wider east strip.
+The first estimate takes 0.16 um^2 for each synthesized cell. The layout
+column gives the outlines as built and signed off.
 
 .. list-table::
    :header-rows: 1
@@ -750,52 +748,51 @@ lets the outline widen to 1.6:1, which leaves a wider east strip.
 
    * - Figure
      - First estimate
-     - From the first synthesis
+     - Layout
    * - S_A, standard-cell area of A
      - 10,880 um^2
-     - 7,150 um^2 (55,055 cells synthesized)
-   * - Area_A at 63%
-     - 21,170 um^2
-     - 15,800 um^2; laid out at 21,760 um^2 of core (45.9%), see below
+     - 7,150 um^2 (55,051 cells synthesized)
+   * - core of A outside its SRAM column
+     - 21,170 um^2 at 63%
+     - 62.6% of 15,921 um^2 of core at the floorplan
    * - S_B, standard-cell area of B
      - 7,840 um^2
      - 7,720 um^2 (60,347 cells synthesized)
-   * - Area_B at 62%
-     - 16,540 um^2
-     - 16,990 um^2; laid out at 23,870 um^2 of core (45%)
+   * - core of B outside its SRAM column
+     - 16,540 um^2 at 62%
+     - 61.9% of 16,983 um^2 of core at the floorplan
    * - partition height H
      - 252.0 um
      - 247.86 um
    * - width of A, W_A
      - 84.0 um
-     - 90.72 um
+     - 66.96 um
    * - channel c
      - 2.4 um (2 to 10 um)
-     - 5.28 um
+     - 9.84 um
    * - column pitch W_A + c
      - 86.4 um, 9 strap pitches
-     - 96.0 um, 10 strap pitches
+     - 76.8 um, 8 strap pitches
    * - width of B, W_B
      - 65.6 um
-     - 97.2 um
+     - 71.28 um
    * - die
      - 448.3 x 280.2 um
-     - set by the top floorplan from the partitions' LEF views; not yet built on these views
-   * - north band
-     - 18.0 um
-     - as the die
-   * - east strip
-     - 34.9 um
-     - as the die
+     - 448.304 x 280.190 um
+   * - south band, north band
+     - 8.0 um, 18.0 um
+     - 12.17 um, 18.00 um
+   * - west strip, east strip
+     - 0, 34.9 um
+     - 31.56 um, 36.10 um
    * - total cells as placed
      - 338,000
-     - about 4 x 66,600 + 71,000 + the top's, about 345,000
+     - 4 x 61,000 + 64,109 + 12,356 = 320,465 after routing
 
-The partitions do not route at the specified starting utilization. At 62%
-and 55% the channel's global routing left 71% and 50% of the die over its
-capacity, with setup 380 ps and 300 ps short, so both partitions are laid
-out at about 45%, the largest outline that routed. The miss is an open item
-of the sign-off.
+A channel's north edge west of its SRAM column is shared out by interface:
+samples 45%, hop, reset, clock and scan 8%, the register bus 23%, and the
+estimator's and read-back ports 24%. The NCO loop's region stands under the
+hop pins at 49% of that edge.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -935,19 +932,31 @@ is typical only, so these figures are estimates.
      - From the sustained workload
    * - one SRAM
      - 3.8 mW
-     - not yet measured
+     - 3.94 to 3.97 mW
    * - added to each SRAM for IR
      - 0 mW
-     - not yet measured
+     - 0 mW
    * - dpd_channel total
-     - not yet measured
-     - not yet measured
+     - not estimated
+     - 43.3 mW, 15.8 mW of it in the SRAMs
    * - dpd_estimator total
-     - not yet measured
-     - not yet measured
+     - not estimated
+     - 28.0 mW, 15.8 mW of it in the SRAMs
    * - alphecca_dpd total
-     - not yet measured
-     - not yet measured
+     - not estimated
+     - 213.4 mW
+
+The workload figures come from the sign-off runs of commit b0a860b (partitions)
+and ea5f164 (top).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3b4ca87. After freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The outlines
+that the starting utilization gave are 66.96 x 247.86 um for dpd_channel,
+71.28 x 247.86 um for dpd_estimator and 448.304 x 280.190 um for the top, and
+each level's sign-off configuration holds its die area to them as a goal.
 
 Margins
 -------

@@ -101,6 +101,60 @@ each run that decided something.
      - 48% of the die
      - 800 and falling when the session's records were written
      - 70,966 cells
+   * - B, 97.2 x 247.86 um (45%), chains by column
+     - c5e3063
+     - detailed route, stopped
+     - -298.0 at global route
+     - -145,752
+     - +10.0
+     - 49% of the die asks for more than it holds
+     - 13,910 after 5 iterations
+     - 70,966 cells
+   * - B, 116.64 x 247.86 um (37.5%), chains by column
+     - 5623ac3
+     - final, GDS, views
+     - -1.7, +2.9 after ECO
+     - 0
+     - +10.8
+     - none
+     - 0
+     - 71,837 cells
+   * - top, 507.192 x 316.995 um, on B of 5623ac3, chains by column
+     - 5623ac3
+     - detailed route
+     - +4.8 after global-route repair
+     - 0
+     - +10.2
+     - none
+     - 19 (10 M7 shorts on scan links)
+     - 12,111 cells
+   * - A, 66.96 x 247.86 um (62.6%), chains by row
+     - b0a860b
+     - SIGNOFF PASS
+     - +28.3
+     - 0
+     - +9.3
+     - none
+     - 0
+     - 7,565 um^2, 61,000 cells
+   * - B, 71.28 x 247.86 um (61.9%), chains by row
+     - b0a860b, configuration of a743759
+     - SIGNOFF PASS
+     - +29.8
+     - 0
+     - +9.7
+     - none
+     - 0
+     - 7,969 um^2, 64,109 cells
+   * - top, 448.304 x 280.190 um, on A and B of b0a860b
+     - ea5f164
+     - signoff (all checks), FAIL in 5
+     - +11.4
+     - 0
+     - +9.5
+     - none
+     - 0 (2 markers cleared by the ECO stage)
+     - 1,746 um^2, 12,356 cells
 
 Records
 -------
@@ -111,3 +165,6 @@ Records
    channel_signoff_trial
    channel_signoff
    mutants
+   scan_order
+   partition_signoff
+   top_signoff

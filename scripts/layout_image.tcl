@@ -10,4 +10,12 @@ foreach lef [expr {[info exists ::env(IMAGE_LEFS)] ? $::env(IMAGE_LEFS) : ""}] {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 240 $::env(IMAGE_PNG)
+# layers left out of the picture, such as the top's M7 straps over the partitions
+foreach layer [expr {[info exists ::env(IMAGE_HIDDEN_LAYERS)] ? $::env(IMAGE_HIDDEN_LAYERS) : ""}] {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+
+# the whole die, which the viewer does not fit by itself in a session without a window
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 240 $::env(IMAGE_PNG)
