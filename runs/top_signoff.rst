@@ -108,4 +108,24 @@ included; hold was +9.5 ps at FF and the shift mode passed.
      - 12,356
      -
 
-None of the failed checks has been rerun in a whole run after its fix.
+Second run
+----------
+
+The whole command ran again on the layout of commit 6fa61e3, with the merge
+mended and the feed points 9.6 um apart, without recording. LVS and DRC now
+pass, and the drop analysis read 0.54%, but the levels check failed: the
+merge script's change had rewritten both partitions' GDS after their own
+runs (same geometry, new header dates), so no partition run matched, the
+partitions' power was left out (12.2 mW against 213.4 mW in the first run)
+and with it their currents in the drop analysis. Slew and the gate-level runs
+stand as before. The failing and open lines::
+
+    FAIL  ir           2 of 3 items passed, 659 s
+    FAIL  lvs          7 of 8 items passed, 744 s
+    FAIL  drc          3 of 4 items passed, 1550 s
+    FAIL  levels       0 of 2 items passed, 0 s
+    FAIL  record       17 of 18 items passed, 0 s
+    SIGNOFF FAIL alphecca_dpd (not signed off): 23 passed; failed: ir, drc, lvs, levels, record; open: gatesim, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The partitions' whole runs must be repeated on their current GDS before the
+top's IR share can be judged with their currents.

@@ -34,7 +34,8 @@ def read_level(reports, level):
     figure = report.get("figures", {}).get("ir_drop_pct")
     if not drops or figure is None:
         return None, f"{path} has no ir_drop_pct figure"
-    if abs(max(drops.values()) - figure) > 1e-6:
+    # the items give each rail rounded to a few decimals
+    if abs(max(drops.values()) - figure) > 1e-4:
         return None, f"{path}: ir_drop_pct {figure} is not the worst rail ({max(drops.values())})"
     return drops, None
 
