@@ -51,7 +51,25 @@ set eco_hold_margin 5.0
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set mend_timing [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin}]
-if {!$mend_timing && $marker_count == 0} {
+
+# Slew and load over the library limits on extracted wires. test_mode is held at 0 for timing,
+# which hides its own fanout from these checks, so they are judged and mended with it free.
+proc electrical_count {} {
+  unset_case_analysis [get_ports test_mode]
+  set count [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 [get_ports test_mode]
+  return $count
+}
+lassign [electrical_count] slew_count cap_count
+set mend_electrical [expr {$slew_count + $cap_count > 0}]
+puts "eco: $slew_count slew and $cap_count capacitance violations"
+if {$mend_electrical} {
+  unset_case_analysis [get_ports test_mode]
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+if {!$mend_timing && !$mend_electrical && $marker_count == 0} {
   puts "eco: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, nothing to mend"
   file copy -force $build/route_drc.rpt $build/eco_drc.rpt
   save_stage eco
@@ -65,7 +83,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$mend_timing} {
+if {$mend_electrical} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mend_timing || $mend_electrical} {
   repair_setup $eco_setup_margin
   repair_hold $eco_hold_margin
 }
@@ -125,4 +148,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_after.spef
 read_spef $build/eco_after.spef
 report_stage eco
+lassign [electrical_count] slew_count cap_count
+puts "eco: $slew_count slew and $cap_count capacitance violations left"
 save_stage eco

@@ -59,5 +59,8 @@ for cell in layout.each_cell():
 if missing:
     fail("no drawn view for %s" % ", ".join(sorted(missing)[:20]))
 
-layout.write(gds)
+# no dates in the header, so that a rebuilt layout gives the same file as the one signed off
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds, save_options)
 print("gds: wrote %s with %d cells" % (gds, layout.cells()))
