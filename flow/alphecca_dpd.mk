@@ -5,6 +5,8 @@ LEVELS += $(top)
 # every stage of the top reads the partitions' views; a target-specific variable would also
 # reach the partitions' own stages when the top asks for them, so the target decides here
 export BLOCKS = $(if $(filter build/$(top)/%,$@),$(top_blocks))
+# spaced wires for the nets that cross the partitions, in the top's own routing alone
+export PRE_GLOBAL_ROUTE_TCL = $(if $(filter build/$(top)/routed.odb,$@),flow/$(top)_route.tcl)
 top_views := $(foreach block,$(top_blocks),build/$(block)/views/$(block).lef $(foreach corner,SS TT FF,build/$(block)/views/$(block)_$(corner).lib))
 top_gds := $(foreach block,$(top_blocks),build/$(block)/views/$(block).gds)
 
@@ -13,7 +15,7 @@ build/$(top)/synth.stamp: $(top_views)
 build/$(top)/floorplan.stamp: flow/$(top)_pdn.tcl $(top_views)
 build/$(top)/place.stamp: $(top_views)
 build/$(top)/cts.stamp: $(top_views)
-build/$(top)/route.stamp: $(top_views)
+build/$(top)/route.stamp: flow/$(top)_route.tcl $(top_views)
 build/$(top)/eco.stamp: $(top_views)
 build/$(top)/finish.stamp: $(top_views)
 build/$(top)/gds.stamp: $(top_gds)

@@ -190,7 +190,9 @@ foreach name $lanes {
 # Bit i of rxp_in and rxp_out share one M7 track, so the wire between the two
 # stages runs straight over the partitions. The bits are spread over the gaps
 # between the M7 supply straps, ten to a gap and four tracks apart, and the
-# bus is centred to keep the fan-out of rxp_in_valid short.
+# bus is centred to keep the fan-out of rxp_in_valid short. Only gaps that lie
+# wholly over a partition are used: in a channel between partitions the router
+# takes M5, whose resistance put the slew at the far end over the limit.
 set straps {}
 foreach offset [list $supply_vdd_offset $supply_vss_offset] {
     set x [expr {$partition_x + $offset - ceil(($partition_x + $offset - $core_margin) / $supply_pitch) * $supply_pitch}]
@@ -199,12 +201,26 @@ foreach offset [list $supply_vdd_offset $supply_vss_offset] {
     }
 }
 set straps [lsort -real $straps]
+set spans {}
+for {set column 0} {$column < 4} {incr column} {
+    set left [expr {$partition_x + $column * $column_pitch}]
+    lappend spans [list $left [expr {$left + $channel_width}]]
+}
+lappend spans [list $estimator_x [expr {$estimator_x + $estimator_width}]]
+set gap_centres {}
+foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    foreach span $spans {
+        if {$left >= [lindex $span 0] && $right <= [lindex $span 1]} {
+            lappend gap_centres [expr {($left + $right) / 2}]
+        }
+    }
+}
 set bits {}
 for {set bit 0} {$bit < 512} {incr bit} {
     if {$bit == 256} { lappend bits rxp_in_valid }
     lappend bits "rxp_in_data\[$bit\]"
 }
-set gaps [expr {[llength $straps] - 1}]
+set gaps [llength $gap_centres]
 set per_gap [expr {max(10, int(ceil(double([llength $bits]) / $gaps)))}]
 set first_gap [expr {($gaps - int(ceil(double([llength $bits]) / $per_gap))) / 2}]
 set spacing [expr {4 * 0.064}]
@@ -212,7 +228,7 @@ set index 0
 set bus_xs {}
 foreach name $bits {
     set gap [expr {$first_gap + $index / $per_gap}]
-    set centre [expr {([lindex $straps $gap] + [lindex $straps $gap+1]) / 2}]
+    set centre [lindex $gap_centres $gap]
     set x [on_track [expr {$centre + ($index % $per_gap - ($per_gap - 1) / 2.0) * $spacing}] 0.016 0.064]
     place_port $name M7 $x 0
     place_port [string map {rxp_in rxp_out} $name] M7 $x $die_height
