@@ -189,10 +189,20 @@ module capture_ring (
   assign est_read_valid = est_served;
   assign reg_read_valid = reg_served;
 
+  // A random start state can hold a read in flight before the first reset, so the checks
+  // begin once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the estimator reads only frozen rings, so a retry never meets a second capture write
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(retry_valid && conflict && est_read));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(retry_valid && conflict && est_read));
 
   // the register decoder keeps at most one read outstanding
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(reg_read && pending_valid && !(grant && !select_est)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(reg_read && pending_valid && !(grant && !select_est)));
 
 endmodule

@@ -282,7 +282,17 @@ module dpd_estimator
 
   assign scan_out = '0;
 
+  // A random start state can hold a read in flight before the first reset, so the check
+  // begins once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_tx) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the feedback ring is frozen during an iteration, so its reads keep their fixed latency
-  assert property (@(posedge clk_tx) disable iff (rst !== 1'b0) fb_read |=> fb_read_valid);
+  assert property (@(posedge clk_tx) disable iff (rst !== 1'b0 || !reset_seen) fb_read |=> fb_read_valid);
 
 endmodule
