@@ -392,7 +392,7 @@ def overrun(taps):
 @case("top_iteration")
 def iteration(taps):
     n = 2 * taps
-    cycles = 6950
+    cycles = 6450
     s = TopScenario(cycles)
     s.reset(0, 32)
     first = 36
@@ -446,10 +446,11 @@ def iteration(taps):
     s.read(1, reg.SHADOW, n)
     s.write(1, reg.COMMIT, [1])
 
-    # the held arm restarted the rings; a block with inverted feedback (h_0 < 0), shortened
-    # to 400 valid words by a one-word gap in fb_valid
+    # the held arm restarted the rings over the words of the full capture; a trigger about
+    # 560 words later leaves both rings partly refilled, and a one-word gap in fb_valid
+    # shortens the block to 400 valid words, with inverted feedback (h_0 < 0)
     estimator_setting(s, 1, 17, 2, -261, -609, 0, 6, 3)
-    second = start + 4 + iteration_cycles(1024, 0) + 1060
+    second = start + 4 + iteration_cycles(1024, 0) + 560
     s.feedback_gap(second + 8 - 400, second + 8 - 399)
     s.trigger(second)
     s.at(second + 40).write(reg.ESTIMATOR, reg.EST_CTRL, [reg.START])
@@ -475,8 +476,9 @@ def iteration(taps):
                  "(V = 6, word offset 3) with a feedback ring read waiting behind it, repeated on "
                  "every channel, the longest block (V = 1024, word offset 0) with an arm, a start, "
                  "a commit of another channel and a channel ring read issued while it runs, and a "
-                 "block of 400 gap-free words after a one-word fb_valid gap, with inverted "
-                 "feedback gain (h_0 < 0)",
+                 "block of 400 gap-free words after a one-word fb_valid gap, in rings re-armed "
+                 "over a full capture and frozen about 560 words later, with inverted feedback "
+                 "gain (h_0 < 0)",
         "feedback_path": "gain 0.85 (then -0.85 from the second capture on), delay 14 + 0.3 "
                          "samples, images a2 (0.004, 0.001) a3 (-0.012, 0.002)",
     }, feedback=(1, Switched(), first, cycles))

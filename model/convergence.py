@@ -59,10 +59,12 @@ def fit_alignment(x, feedback, shift):
 
 
 def run(taps, gain, delay, fraction, filtered, steps, iterations, sign_rule=True, sinc=True,
-        fit_images=False):
+        fit_images=False, shift_error=0):
     x = reference_samples(WORDS + 8)
     path = FeedbackPath(gain, delay, fraction, SECOND, THIRD, sinc=sinc)
-    shift = delay
+    # shift_error programs the alignment that many samples short, as a filter whose main tap
+    # is not the basis sample would need
+    shift = delay + shift_error
     word_offset, lane_shift = divmod(shift, 4)
     coefficients = [0] * (2 * taps)
     levels = []
