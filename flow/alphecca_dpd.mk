@@ -43,4 +43,10 @@ check-floorplan-cases: $(floorplan_cases) FORCE
 	! $(floorplan_check) $(top) --def tests/cases/floorplan/pin_sides_wrong_edge.def --only pins > build/$(top)/check_case_wrong_edge.log 2>&1
 	grep 'FAIL pin sides: wrong edge: smp0_data\[0\] (south, not north)' build/$(top)/check_case_wrong_edge.log
 
-check-floorplan: $(foreach level,$(top_blocks) $(top),check-floorplan-$(level)) check-floorplan-cases
+# the column pitch check fails once u_chan2 is moved off the supply pitch
+check-floorplan-pitch-case: build/$(top)/placed.odb FORCE
+	python3 tests/cases/floorplan/move_partition.py build/$(top)/placed.def build/$(top)/check_case_pitch.def
+	! $(floorplan_check) $(top) --def build/$(top)/check_case_pitch.def --only partitions > build/$(top)/check_case_pitch.log 2>&1
+	grep -E 'FAIL column pitch: column steps .*(75.600|78.000).* um are no whole multiple of 9.6 um' build/$(top)/check_case_pitch.log
+
+check-floorplan: $(foreach level,$(top_blocks) $(top),check-floorplan-$(level)) check-floorplan-cases check-floorplan-pitch-case
