@@ -66,7 +66,10 @@ ci-check-flow-cases: ci-flow-dpd_channel FORCE
 	grep -q 'FAIL unmatched_constraints: 1 ' build/dpd_channel/check_flow_case.log
 
 # floorplan targets on every placed level, and the check's own cases
-ci-floorplan: $(addprefix ci-floorplan-,$(CI_LEVELS)) check-floorplan-cases
+ci-floorplan: $(addprefix ci-floorplan-,$(CI_LEVELS)) check-floorplan-cases ci-floorplan-pitch-case
+
+ci-floorplan-pitch-case: ci-flow-alphecca_dpd FORCE
+	@$(call if_built,alphecca_dpd,build/alphecca_dpd/placed.odb,$(MAKE) check-floorplan-pitch-case,floorplan pitch case)
 
 ci-floorplan-%: ci-flow-% FORCE
 	@$(call if_built,$*,build/$*/placed.odb,$(MAKE) check-floorplan-$*,floorplan check)
