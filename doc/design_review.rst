@@ -128,7 +128,8 @@ Second review
        with the same port-time alignment as the trigger and held during an
        iteration, and a block limited to words captured since the arm
      - top_ring (re-arm against a trigger), top_iteration (arm during an
-       iteration, smallest block)
+       iteration, smallest block, rings refilled for about 560 words over a
+       full capture), model test of the partly refilled rings
    * - R11
      - A single cycle with fb_valid low stores four zeros in the feedback
        ring. Their error is full scale and outweighs the true error of the
@@ -137,7 +138,8 @@ Second review
      - both rings written every armed cycle, the estimator counts the words
        written with fb_valid high since the last gap, freezes that count with
        the ring, and the block uses only those newest words
-     - top_iteration
+     - top_iteration (one-word gap, block of 400 words), model test of the
+       partly refilled rings
    * - R12
      - With two guard bits the corrector sum wraps. At TAPS = 3, all six
        coefficients at 2047/2048 and x = 32,767, the sum is about 229,260 and
@@ -146,7 +148,8 @@ Second review
      - coefficient scale stated as 2^-11 (range -1 to 2047/2048) for the
        corrector, the estimator and the registers, and three guard bits (a
        19-bit sum)
-     - top_corners (coefficients at their limits), ch_datapath (guard bits)
+     - top_corners (coefficients at their limits), ch_datapath (guard bits),
+       model test that top_corners drives the sum past 18 bits
    * - R13
      - The LMS update diverges when the feedback path inverts (h = -1), and a
        filter centred on its middle tap index pairs tap m with sample m+1.
@@ -154,14 +157,16 @@ Second review
      - filter taps defined at -1, 0 and +1 samples around the basis sample,
        update sign reversed when the middle tap is negative
      - the reference model's convergence study (cases 4 and 5),
-       top_iteration (inverted feedback gain)
+       top_iteration (inverted feedback gain), model tests of the update
+       sign and of an error aligned one sample off the basis
    * - R14
      - When the channel pitch is not a whole multiple of the M7 supply pitch,
        the four channel instances get supply feed points at different places
        and their IR results differ.
      - medium
      - channel pitch a whole multiple of the M7 supply pitch
-     - make check-floorplan (column pitch over strap pitch at alphecca_dpd)
+     - make check-floorplan (column pitch over strap pitch at alphecca_dpd,
+       and its case with u_chan2 moved off the pitch)
    * - R15
      - The drop along the top's M7 straps is counted in no level's budget when
        the top is fed along whole straps.
