@@ -53,6 +53,12 @@ set cts_cluster_size 24
 set cts_cluster_diameter 30
 set hold_margin 10
 
+# ECO
+# DAC word ports keep at least 40 ps of hold slack here once delay cells are taken out, since
+# flat timing reads their hold up to 25 ps worse than the top's own timing
+set eco_unpad_ports {dac*_data*}
+set eco_unpad_keep 40
+
 # routing
 set route_layers M2-M7
 set route_clock_layers M4-M7

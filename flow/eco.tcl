@@ -69,7 +69,62 @@ if {$mend_electrical} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-if {!$mend_timing && !$mend_electrical && $marker_count == 0} {
+# Delay cells on output ports whose hold slack lies far above the margin are taken out again.
+# The repair pads a port against the mean clock arrival over this level's own registers, while
+# flat timing counts from the mean over the partitions' registers too, and there these cells
+# cost the port's setup. Each port keeps one buffer, a plain one where the chain has one.
+proc padded_ports {pattern keep_slack} {
+  set removed {}
+  set swapped {}
+  foreach port [get_ports -quiet $pattern] {
+    set net [get_nets -of_objects $port]
+    set delays {}
+    set plain 0
+    while {1} {
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $drivers] != 1} break
+      set inst [get_cells -of_objects $drivers]
+      set master [get_property $inst ref_name]
+      if {![string match HB* $master] && ![string match BUF* $master]} break
+      set input [get_pins -of_objects $inst -filter "direction == input"]
+      if {[string match HB* $master]} {
+        set delay [expr {min([get_property $drivers arrival_min_rise] - [get_property $input arrival_min_rise],
+                             [get_property $drivers arrival_min_fall] - [get_property $input arrival_min_fall])}]
+        lappend delays [list [get_full_name $inst] $delay $master]
+      } else {
+        incr plain
+      }
+      set net [get_nets -of_objects $input]
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} break
+    }
+    if {![llength $delays]} continue
+    set slack [get_property [find_timing_paths -path_delay min -to $port] slack]
+    set kept {}
+    foreach cell $delays {
+      lassign $cell name delay master
+      if {$plain == 0 && ![llength $kept]} {
+        set kept $cell
+        if {$slack - $delay >= $keep_slack} {
+          lappend swapped [list $name [regsub {^HB\d+xp\d+} $master BUFx2]]
+          set slack [expr {$slack - $delay}]
+        }
+        continue
+      }
+      if {$slack - $delay < $keep_slack} continue
+      lappend removed $name
+      set slack [expr {$slack - $delay}]
+    }
+  }
+  return [list $removed $swapped]
+}
+set unpad {}
+set unpad_swaps {}
+if {[info exists eco_unpad_ports]} {
+  lassign [padded_ports $eco_unpad_ports $eco_unpad_keep] unpad unpad_swaps
+  puts "eco: [llength $unpad] delay cells on output ports with hold slack to spare, [llength $unpad_swaps] port delay cells to plain buffers"
+}
+
+if {!$mend_timing && !$mend_electrical && $marker_count == 0 && ![llength $unpad]} {
   puts "eco: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, nothing to mend"
   file copy -force $build/route_drc.rpt $build/eco_drc.rpt
   save_stage eco
@@ -83,6 +138,26 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set unpad_nets {}
+if {[llength $unpad]} {
+  set ends {}
+  foreach name $unpad {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+        if {[get_cells -of_objects $other] ne [get_cells $name]} { lappend ends [get_full_name $other] }
+      }
+    }
+  }
+  remove_buffers {*}$unpad
+  foreach swap $unpad_swaps {
+    lassign $swap name master
+    replace_cell [get_cells $name] $master
+  }
+  foreach end $ends {
+    set pin [get_pins -quiet $end]
+    if {$pin ne ""} { lappend unpad_nets [get_full_name [get_nets -of_objects $pin]] }
+  }
+}
 if {$mend_electrical} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 20 -cap_margin 10
@@ -122,6 +197,10 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
+}
+foreach name [lsort -unique $unpad_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
 }
 foreach inst $marked {
   foreach iterm [$inst getITerms] {
