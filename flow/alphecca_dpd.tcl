@@ -21,13 +21,19 @@ set sram_channel 1.08
 # power grid
 # M7 straps at this pitch drop onto the partitions' M6 pins. Every column
 # pitch is a whole number of supply pitches, counted from u_chan0's origin.
-# 0.544 um is the widest M7 width the rules allow.
+# 0.544 um is the widest M7 width the rules allow. VDD and VSS stand as a
+# pair 0.8 um apart, placed so that the pair lies over the middle of each
+# channel copy, near that of the estimator, and 0.8 um or more clear of every
+# partition's side edge. The drop analysis of the top draws each partition's
+# current at the middle of its M6 pins, so a strap far from the middle sends
+# that current sideways along M6, whose drop the partition's own run already
+# counts.
 set grid_script flow/alphecca_dpd_pdn.tcl
 set supply_pitch 9.6
-set supply_vdd_offset 2.4
-set supply_vss_offset 7.2
+set supply_vdd_offset 4.896
+set supply_vss_offset 5.696
 set supply_width 0.544
-set supply_source_pitch 9.6
+set supply_source_pitch 4.8
 
 # scan
 set scan_chains {clk_tx 4 40 clk_rx 2 44}
@@ -45,6 +51,8 @@ set place_density_addon 0.10
 set place_padding 1
 set place_utilization_max 0.70
 set setup_margin 10
+# Setup repair took the buffers off some input ports, which every port keeps here.
+set keep_buffers 1
 
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -188,11 +188,11 @@ foreach name $lanes {
 
 # pass-through bus
 # Bit i of rxp_in and rxp_out share one M7 track, so the wire between the two
-# stages runs straight over the partitions. The bits are spread over the gaps
-# between the M7 supply straps, ten to a gap and four tracks apart, and the
-# bus is centred to keep the fan-out of rxp_in_valid short. Only gaps that lie
-# wholly over a partition are used: in a channel between partitions the router
-# takes M5, whose resistance put the slew at the far end over the limit.
+# stages runs straight over the partitions. The bits are spread evenly over
+# the wide gaps between the M7 supply pairs, four tracks apart, and the bus is
+# centred to keep the fan-out of rxp_in_valid short. Only gaps that lie wholly
+# over a partition are used: in a channel between partitions the router takes
+# M5, whose resistance put the slew at the far end over the limit.
 set straps {}
 foreach offset [list $supply_vdd_offset $supply_vss_offset] {
     set x [expr {$partition_x + $offset - ceil(($partition_x + $offset - $core_margin) / $supply_pitch) * $supply_pitch}]
@@ -209,6 +209,7 @@ for {set column 0} {$column < 4} {incr column} {
 lappend spans [list $estimator_x [expr {$estimator_x + $estimator_width}]]
 set gap_centres {}
 foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    if {$right - $left - $supply_width < 3.0} continue
     foreach span $spans {
         if {$left >= [lindex $span 0] && $right <= [lindex $span 1]} {
             lappend gap_centres [expr {($left + $right) / 2}]

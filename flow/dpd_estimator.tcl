@@ -6,8 +6,8 @@ set core_margin 1.08
 # power grid, fed where the top's M7 straps cross the M6 pins
 set grid_script flow/partition_grid.tcl
 set supply_pitch 9.6
-set supply_vdd_offset 2.4
-set supply_vss_offset 7.2
+set supply_vdd_offset 4.896
+set supply_vss_offset 5.696
 
 # SRAM column on the east edge below the feedback pins, pins facing the logic
 set sram_master fakeram_256x64

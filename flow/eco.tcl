@@ -117,6 +117,32 @@ proc padded_ports {pattern keep_slack} {
   }
   return [list $removed $swapped]
 }
+# ports that repair left without their buffer get one again; ports held constant by the mode
+# need none
+proc unbuffered_ports {} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clocks [get_full_name $source] }
+  }
+  set found {}
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in $clocks} continue
+    if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {![string match BUF* $master] && ![string match HB* $master]} {
+        lappend found [get_full_name $port]
+        break
+      }
+    }
+  }
+  return $found
+}
+set unbuffered [unbuffered_ports]
+puts "eco: [llength $unbuffered] ports without a buffer"
+
 set unpad {}
 set unpad_swaps {}
 if {[info exists eco_unpad_ports]} {
@@ -124,7 +150,7 @@ if {[info exists eco_unpad_ports]} {
   puts "eco: [llength $unpad] delay cells on output ports with hold slack to spare, [llength $unpad_swaps] port delay cells to plain buffers"
 }
 
-if {!$mend_timing && !$mend_electrical && $marker_count == 0 && ![llength $unpad]} {
+if {!$mend_timing && !$mend_electrical && $marker_count == 0 && ![llength $unpad] && ![llength $unbuffered]} {
   puts "eco: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, nothing to mend"
   file copy -force $build/route_drc.rpt $build/eco_drc.rpt
   save_stage eco
@@ -157,6 +183,10 @@ if {[llength $unpad]} {
     set pin [get_pins -quiet $end]
     if {$pin ne ""} { lappend unpad_nets [get_full_name [get_nets -of_objects $pin]] }
   }
+}
+foreach name $unbuffered {
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_full_name [get_nets -of_objects [get_ports $name]]] \
+    -buffer_name port_buffer -net_name port_net
 }
 if {$mend_electrical} {
   unset_case_analysis [get_ports test_mode]

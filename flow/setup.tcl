@@ -44,10 +44,13 @@ proc read_constraints {} {
   set_wire_rc -clock -layer M5
 }
 
-# delay cells serve hold repair alone
+# delay cells serve hold repair alone; a level that sets keep_buffers keeps every buffer, its
+# port buffers among them
 proc repair_setup {margin} {
+  set options {}
+  if {[info exists ::keep_buffers] && $::keep_buffers} { lappend options -skip_buffer_removal }
   set_dont_use {HB*}
-  repair_timing -setup -setup_margin $margin
+  repair_timing -setup -setup_margin $margin {*}$options
   unset_dont_use {HB*}
 }
 

@@ -136,52 +136,52 @@ against = "mean"
 # feed points where the top's M7 straps cross the M6 supply pins, written by scripts/power_sources.py from the floorplan
 [power]
 sources.VDD = [
-  ["M6", 2.400, 246.780], ["M6", 12.000, 246.780], ["M6", 21.600, 246.780], ["M6", 31.200, 246.780], ["M6", 40.800, 246.780], ["M6", 50.400, 246.780], ["M6", 60.000, 246.780], ["M6", 69.600, 246.780],
-  ["M6", 2.400, 235.980], ["M6", 12.000, 235.980], ["M6", 21.600, 235.980], ["M6", 31.200, 235.980], ["M6", 40.800, 235.980], ["M6", 50.400, 235.980], ["M6", 60.000, 235.980], ["M6", 69.600, 235.980],
-  ["M6", 2.400, 225.180], ["M6", 12.000, 225.180], ["M6", 21.600, 225.180], ["M6", 31.200, 225.180], ["M6", 40.800, 225.180], ["M6", 50.400, 225.180], ["M6", 60.000, 225.180], ["M6", 69.600, 225.180],
-  ["M6", 2.400, 214.380], ["M6", 12.000, 214.380], ["M6", 21.600, 214.380], ["M6", 31.200, 214.380], ["M6", 40.800, 214.380], ["M6", 50.400, 214.380], ["M6", 60.000, 214.380], ["M6", 69.600, 214.380],
-  ["M6", 2.400, 203.580], ["M6", 12.000, 203.580], ["M6", 21.600, 203.580], ["M6", 31.200, 203.580], ["M6", 40.800, 203.580], ["M6", 50.400, 203.580], ["M6", 60.000, 203.580], ["M6", 69.600, 203.580],
-  ["M6", 2.400, 192.780], ["M6", 12.000, 192.780], ["M6", 21.600, 192.780], ["M6", 31.200, 192.780], ["M6", 40.800, 192.780], ["M6", 50.400, 192.780], ["M6", 60.000, 192.780], ["M6", 69.600, 192.780],
-  ["M6", 2.400, 181.980], ["M6", 12.000, 181.980], ["M6", 21.600, 181.980], ["M6", 31.200, 181.980], ["M6", 40.800, 181.980], ["M6", 50.400, 181.980], ["M6", 60.000, 181.980], ["M6", 69.600, 181.980],
-  ["M6", 2.400, 171.180], ["M6", 12.000, 171.180], ["M6", 21.600, 171.180], ["M6", 31.200, 171.180], ["M6", 40.800, 171.180], ["M6", 50.400, 171.180], ["M6", 60.000, 171.180], ["M6", 69.600, 171.180],
-  ["M6", 2.400, 160.380], ["M6", 12.000, 160.380], ["M6", 21.600, 160.380], ["M6", 31.200, 160.380], ["M6", 40.800, 160.380], ["M6", 50.400, 160.380], ["M6", 60.000, 160.380], ["M6", 69.600, 160.380],
-  ["M6", 2.400, 149.580], ["M6", 12.000, 149.580], ["M6", 21.600, 149.580], ["M6", 31.200, 149.580], ["M6", 40.800, 149.580], ["M6", 50.400, 149.580], ["M6", 60.000, 149.580], ["M6", 69.600, 149.580],
-  ["M6", 2.400, 138.780], ["M6", 12.000, 138.780], ["M6", 21.600, 138.780], ["M6", 31.200, 138.780], ["M6", 40.800, 138.780], ["M6", 50.400, 138.780], ["M6", 60.000, 138.780], ["M6", 69.600, 138.780],
-  ["M6", 2.400, 127.980], ["M6", 12.000, 127.980], ["M6", 21.600, 127.980], ["M6", 31.200, 127.980], ["M6", 40.800, 127.980], ["M6", 50.400, 127.980], ["M6", 60.000, 127.980], ["M6", 69.600, 127.980],
-  ["M6", 2.400, 117.180], ["M6", 12.000, 117.180], ["M6", 21.600, 117.180], ["M6", 31.200, 117.180], ["M6", 40.800, 117.180], ["M6", 50.400, 117.180], ["M6", 60.000, 117.180], ["M6", 69.600, 117.180],
-  ["M6", 2.400, 106.380], ["M6", 12.000, 106.380], ["M6", 21.600, 106.380], ["M6", 31.200, 106.380], ["M6", 40.800, 106.380], ["M6", 50.400, 106.380], ["M6", 60.000, 106.380], ["M6", 69.600, 106.380],
-  ["M6", 2.400, 95.580], ["M6", 12.000, 95.580], ["M6", 21.600, 95.580], ["M6", 31.200, 95.580], ["M6", 40.800, 95.580], ["M6", 50.400, 95.580], ["M6", 60.000, 95.580], ["M6", 69.600, 95.580],
-  ["M6", 2.400, 84.780], ["M6", 12.000, 84.780], ["M6", 21.600, 84.780], ["M6", 31.200, 84.780], ["M6", 40.800, 84.780], ["M6", 50.400, 84.780], ["M6", 60.000, 84.780], ["M6", 69.600, 84.780],
-  ["M6", 2.400, 73.980], ["M6", 12.000, 73.980], ["M6", 21.600, 73.980], ["M6", 31.200, 73.980], ["M6", 40.800, 73.980], ["M6", 50.400, 73.980], ["M6", 60.000, 73.980], ["M6", 69.600, 73.980],
-  ["M6", 2.400, 63.180], ["M6", 12.000, 63.180], ["M6", 21.600, 63.180], ["M6", 31.200, 63.180], ["M6", 40.800, 63.180], ["M6", 50.400, 63.180], ["M6", 60.000, 63.180], ["M6", 69.600, 63.180],
-  ["M6", 2.400, 52.380], ["M6", 12.000, 52.380], ["M6", 21.600, 52.380], ["M6", 31.200, 52.380], ["M6", 40.800, 52.380], ["M6", 50.400, 52.380], ["M6", 60.000, 52.380], ["M6", 69.600, 52.380],
-  ["M6", 2.400, 41.580], ["M6", 12.000, 41.580], ["M6", 21.600, 41.580], ["M6", 31.200, 41.580], ["M6", 40.800, 41.580], ["M6", 50.400, 41.580], ["M6", 60.000, 41.580], ["M6", 69.600, 41.580],
-  ["M6", 2.400, 30.780], ["M6", 12.000, 30.780], ["M6", 21.600, 30.780], ["M6", 31.200, 30.780], ["M6", 40.800, 30.780], ["M6", 50.400, 30.780], ["M6", 60.000, 30.780], ["M6", 69.600, 30.780],
-  ["M6", 2.400, 19.980], ["M6", 12.000, 19.980], ["M6", 21.600, 19.980], ["M6", 31.200, 19.980], ["M6", 40.800, 19.980], ["M6", 50.400, 19.980], ["M6", 60.000, 19.980], ["M6", 69.600, 19.980],
-  ["M6", 2.400, 9.180], ["M6", 12.000, 9.180], ["M6", 21.600, 9.180], ["M6", 31.200, 9.180], ["M6", 40.800, 9.180], ["M6", 50.400, 9.180], ["M6", 60.000, 9.180], ["M6", 69.600, 9.180],
+  ["M6", 4.896, 246.780], ["M6", 14.496, 246.780], ["M6", 24.096, 246.780], ["M6", 33.696, 246.780], ["M6", 43.296, 246.780], ["M6", 52.896, 246.780], ["M6", 62.496, 246.780],
+  ["M6", 4.896, 235.980], ["M6", 14.496, 235.980], ["M6", 24.096, 235.980], ["M6", 33.696, 235.980], ["M6", 43.296, 235.980], ["M6", 52.896, 235.980], ["M6", 62.496, 235.980],
+  ["M6", 4.896, 225.180], ["M6", 14.496, 225.180], ["M6", 24.096, 225.180], ["M6", 33.696, 225.180], ["M6", 43.296, 225.180], ["M6", 52.896, 225.180], ["M6", 62.496, 225.180],
+  ["M6", 4.896, 214.380], ["M6", 14.496, 214.380], ["M6", 24.096, 214.380], ["M6", 33.696, 214.380], ["M6", 43.296, 214.380], ["M6", 52.896, 214.380], ["M6", 62.496, 214.380],
+  ["M6", 4.896, 203.580], ["M6", 14.496, 203.580], ["M6", 24.096, 203.580], ["M6", 33.696, 203.580], ["M6", 43.296, 203.580], ["M6", 52.896, 203.580], ["M6", 62.496, 203.580],
+  ["M6", 4.896, 192.780], ["M6", 14.496, 192.780], ["M6", 24.096, 192.780], ["M6", 33.696, 192.780], ["M6", 43.296, 192.780], ["M6", 52.896, 192.780], ["M6", 62.496, 192.780],
+  ["M6", 4.896, 181.980], ["M6", 14.496, 181.980], ["M6", 24.096, 181.980], ["M6", 33.696, 181.980], ["M6", 43.296, 181.980], ["M6", 52.896, 181.980], ["M6", 62.496, 181.980],
+  ["M6", 4.896, 171.180], ["M6", 14.496, 171.180], ["M6", 24.096, 171.180], ["M6", 33.696, 171.180], ["M6", 43.296, 171.180], ["M6", 52.896, 171.180], ["M6", 62.496, 171.180],
+  ["M6", 4.896, 160.380], ["M6", 14.496, 160.380], ["M6", 24.096, 160.380], ["M6", 33.696, 160.380], ["M6", 43.296, 160.380], ["M6", 52.896, 160.380], ["M6", 62.496, 160.380],
+  ["M6", 4.896, 149.580], ["M6", 14.496, 149.580], ["M6", 24.096, 149.580], ["M6", 33.696, 149.580], ["M6", 43.296, 149.580], ["M6", 52.896, 149.580], ["M6", 62.496, 149.580],
+  ["M6", 4.896, 138.780], ["M6", 14.496, 138.780], ["M6", 24.096, 138.780], ["M6", 33.696, 138.780], ["M6", 43.296, 138.780], ["M6", 52.896, 138.780], ["M6", 62.496, 138.780],
+  ["M6", 4.896, 127.980], ["M6", 14.496, 127.980], ["M6", 24.096, 127.980], ["M6", 33.696, 127.980], ["M6", 43.296, 127.980], ["M6", 52.896, 127.980], ["M6", 62.496, 127.980],
+  ["M6", 4.896, 117.180], ["M6", 14.496, 117.180], ["M6", 24.096, 117.180], ["M6", 33.696, 117.180], ["M6", 43.296, 117.180], ["M6", 52.896, 117.180], ["M6", 62.496, 117.180],
+  ["M6", 4.896, 106.380], ["M6", 14.496, 106.380], ["M6", 24.096, 106.380], ["M6", 33.696, 106.380], ["M6", 43.296, 106.380], ["M6", 52.896, 106.380], ["M6", 62.496, 106.380],
+  ["M6", 4.896, 95.580], ["M6", 14.496, 95.580], ["M6", 24.096, 95.580], ["M6", 33.696, 95.580], ["M6", 43.296, 95.580], ["M6", 52.896, 95.580], ["M6", 62.496, 95.580],
+  ["M6", 4.896, 84.780], ["M6", 14.496, 84.780], ["M6", 24.096, 84.780], ["M6", 33.696, 84.780], ["M6", 43.296, 84.780], ["M6", 52.896, 84.780], ["M6", 62.496, 84.780],
+  ["M6", 4.896, 73.980], ["M6", 14.496, 73.980], ["M6", 24.096, 73.980], ["M6", 33.696, 73.980], ["M6", 43.296, 73.980], ["M6", 52.896, 73.980], ["M6", 62.496, 73.980],
+  ["M6", 4.896, 63.180], ["M6", 14.496, 63.180], ["M6", 24.096, 63.180], ["M6", 33.696, 63.180], ["M6", 43.296, 63.180], ["M6", 52.896, 63.180], ["M6", 62.496, 63.180],
+  ["M6", 4.896, 52.380], ["M6", 14.496, 52.380], ["M6", 24.096, 52.380], ["M6", 33.696, 52.380], ["M6", 43.296, 52.380], ["M6", 52.896, 52.380], ["M6", 62.496, 52.380],
+  ["M6", 4.896, 41.580], ["M6", 14.496, 41.580], ["M6", 24.096, 41.580], ["M6", 33.696, 41.580], ["M6", 43.296, 41.580], ["M6", 52.896, 41.580], ["M6", 62.496, 41.580],
+  ["M6", 4.896, 30.780], ["M6", 14.496, 30.780], ["M6", 24.096, 30.780], ["M6", 33.696, 30.780], ["M6", 43.296, 30.780], ["M6", 52.896, 30.780], ["M6", 62.496, 30.780],
+  ["M6", 4.896, 19.980], ["M6", 14.496, 19.980], ["M6", 24.096, 19.980], ["M6", 33.696, 19.980], ["M6", 43.296, 19.980], ["M6", 52.896, 19.980], ["M6", 62.496, 19.980],
+  ["M6", 4.896, 9.180], ["M6", 14.496, 9.180], ["M6", 24.096, 9.180], ["M6", 33.696, 9.180], ["M6", 43.296, 9.180], ["M6", 52.896, 9.180], ["M6", 62.496, 9.180],
 ]
 sources.VSS = [
-  ["M6", 7.200, 241.380], ["M6", 16.800, 241.380], ["M6", 26.400, 241.380], ["M6", 36.000, 241.380], ["M6", 45.600, 241.380], ["M6", 55.200, 241.380], ["M6", 64.800, 241.380],
-  ["M6", 7.200, 230.580], ["M6", 16.800, 230.580], ["M6", 26.400, 230.580], ["M6", 36.000, 230.580], ["M6", 45.600, 230.580], ["M6", 55.200, 230.580], ["M6", 64.800, 230.580],
-  ["M6", 7.200, 219.780], ["M6", 16.800, 219.780], ["M6", 26.400, 219.780], ["M6", 36.000, 219.780], ["M6", 45.600, 219.780], ["M6", 55.200, 219.780], ["M6", 64.800, 219.780],
-  ["M6", 7.200, 208.980], ["M6", 16.800, 208.980], ["M6", 26.400, 208.980], ["M6", 36.000, 208.980], ["M6", 45.600, 208.980], ["M6", 55.200, 208.980], ["M6", 64.800, 208.980],
-  ["M6", 7.200, 198.180], ["M6", 16.800, 198.180], ["M6", 26.400, 198.180], ["M6", 36.000, 198.180], ["M6", 45.600, 198.180], ["M6", 55.200, 198.180], ["M6", 64.800, 198.180],
-  ["M6", 7.200, 187.380], ["M6", 16.800, 187.380], ["M6", 26.400, 187.380], ["M6", 36.000, 187.380], ["M6", 45.600, 187.380], ["M6", 55.200, 187.380], ["M6", 64.800, 187.380],
-  ["M6", 7.200, 176.580], ["M6", 16.800, 176.580], ["M6", 26.400, 176.580], ["M6", 36.000, 176.580], ["M6", 45.600, 176.580], ["M6", 55.200, 176.580], ["M6", 64.800, 176.580],
-  ["M6", 7.200, 165.780], ["M6", 16.800, 165.780], ["M6", 26.400, 165.780], ["M6", 36.000, 165.780], ["M6", 45.600, 165.780], ["M6", 55.200, 165.780], ["M6", 64.800, 165.780],
-  ["M6", 7.200, 154.980], ["M6", 16.800, 154.980], ["M6", 26.400, 154.980], ["M6", 36.000, 154.980], ["M6", 45.600, 154.980], ["M6", 55.200, 154.980], ["M6", 64.800, 154.980],
-  ["M6", 7.200, 144.180], ["M6", 16.800, 144.180], ["M6", 26.400, 144.180], ["M6", 36.000, 144.180], ["M6", 45.600, 144.180], ["M6", 55.200, 144.180], ["M6", 64.800, 144.180],
-  ["M6", 7.200, 133.380], ["M6", 16.800, 133.380], ["M6", 26.400, 133.380], ["M6", 36.000, 133.380], ["M6", 45.600, 133.380], ["M6", 55.200, 133.380], ["M6", 64.800, 133.380],
-  ["M6", 7.200, 122.580], ["M6", 16.800, 122.580], ["M6", 26.400, 122.580], ["M6", 36.000, 122.580], ["M6", 45.600, 122.580], ["M6", 55.200, 122.580], ["M6", 64.800, 122.580],
-  ["M6", 7.200, 111.780], ["M6", 16.800, 111.780], ["M6", 26.400, 111.780], ["M6", 36.000, 111.780], ["M6", 45.600, 111.780], ["M6", 55.200, 111.780], ["M6", 64.800, 111.780],
-  ["M6", 7.200, 100.980], ["M6", 16.800, 100.980], ["M6", 26.400, 100.980], ["M6", 36.000, 100.980], ["M6", 45.600, 100.980], ["M6", 55.200, 100.980], ["M6", 64.800, 100.980],
-  ["M6", 7.200, 90.180], ["M6", 16.800, 90.180], ["M6", 26.400, 90.180], ["M6", 36.000, 90.180], ["M6", 45.600, 90.180], ["M6", 55.200, 90.180], ["M6", 64.800, 90.180],
-  ["M6", 7.200, 79.380], ["M6", 16.800, 79.380], ["M6", 26.400, 79.380], ["M6", 36.000, 79.380], ["M6", 45.600, 79.380], ["M6", 55.200, 79.380], ["M6", 64.800, 79.380],
-  ["M6", 7.200, 68.580], ["M6", 16.800, 68.580], ["M6", 26.400, 68.580], ["M6", 36.000, 68.580], ["M6", 45.600, 68.580], ["M6", 55.200, 68.580], ["M6", 64.800, 68.580],
-  ["M6", 7.200, 57.780], ["M6", 16.800, 57.780], ["M6", 26.400, 57.780], ["M6", 36.000, 57.780], ["M6", 45.600, 57.780], ["M6", 55.200, 57.780], ["M6", 64.800, 57.780],
-  ["M6", 7.200, 46.980], ["M6", 16.800, 46.980], ["M6", 26.400, 46.980], ["M6", 36.000, 46.980], ["M6", 45.600, 46.980], ["M6", 55.200, 46.980], ["M6", 64.800, 46.980],
-  ["M6", 7.200, 36.180], ["M6", 16.800, 36.180], ["M6", 26.400, 36.180], ["M6", 36.000, 36.180], ["M6", 45.600, 36.180], ["M6", 55.200, 36.180], ["M6", 64.800, 36.180],
-  ["M6", 7.200, 25.380], ["M6", 16.800, 25.380], ["M6", 26.400, 25.380], ["M6", 36.000, 25.380], ["M6", 45.600, 25.380], ["M6", 55.200, 25.380], ["M6", 64.800, 25.380],
-  ["M6", 7.200, 14.580], ["M6", 16.800, 14.580], ["M6", 26.400, 14.580], ["M6", 36.000, 14.580], ["M6", 45.600, 14.580], ["M6", 55.200, 14.580], ["M6", 64.800, 14.580],
-  ["M6", 7.200, 3.780], ["M6", 16.800, 3.780], ["M6", 26.400, 3.780], ["M6", 36.000, 3.780], ["M6", 45.600, 3.780], ["M6", 55.200, 3.780], ["M6", 64.800, 3.780],
+  ["M6", 5.696, 241.380], ["M6", 15.296, 241.380], ["M6", 24.896, 241.380], ["M6", 34.496, 241.380], ["M6", 44.096, 241.380], ["M6", 53.696, 241.380], ["M6", 63.296, 241.380],
+  ["M6", 5.696, 230.580], ["M6", 15.296, 230.580], ["M6", 24.896, 230.580], ["M6", 34.496, 230.580], ["M6", 44.096, 230.580], ["M6", 53.696, 230.580], ["M6", 63.296, 230.580],
+  ["M6", 5.696, 219.780], ["M6", 15.296, 219.780], ["M6", 24.896, 219.780], ["M6", 34.496, 219.780], ["M6", 44.096, 219.780], ["M6", 53.696, 219.780], ["M6", 63.296, 219.780],
+  ["M6", 5.696, 208.980], ["M6", 15.296, 208.980], ["M6", 24.896, 208.980], ["M6", 34.496, 208.980], ["M6", 44.096, 208.980], ["M6", 53.696, 208.980], ["M6", 63.296, 208.980],
+  ["M6", 5.696, 198.180], ["M6", 15.296, 198.180], ["M6", 24.896, 198.180], ["M6", 34.496, 198.180], ["M6", 44.096, 198.180], ["M6", 53.696, 198.180], ["M6", 63.296, 198.180],
+  ["M6", 5.696, 187.380], ["M6", 15.296, 187.380], ["M6", 24.896, 187.380], ["M6", 34.496, 187.380], ["M6", 44.096, 187.380], ["M6", 53.696, 187.380], ["M6", 63.296, 187.380],
+  ["M6", 5.696, 176.580], ["M6", 15.296, 176.580], ["M6", 24.896, 176.580], ["M6", 34.496, 176.580], ["M6", 44.096, 176.580], ["M6", 53.696, 176.580], ["M6", 63.296, 176.580],
+  ["M6", 5.696, 165.780], ["M6", 15.296, 165.780], ["M6", 24.896, 165.780], ["M6", 34.496, 165.780], ["M6", 44.096, 165.780], ["M6", 53.696, 165.780], ["M6", 63.296, 165.780],
+  ["M6", 5.696, 154.980], ["M6", 15.296, 154.980], ["M6", 24.896, 154.980], ["M6", 34.496, 154.980], ["M6", 44.096, 154.980], ["M6", 53.696, 154.980], ["M6", 63.296, 154.980],
+  ["M6", 5.696, 144.180], ["M6", 15.296, 144.180], ["M6", 24.896, 144.180], ["M6", 34.496, 144.180], ["M6", 44.096, 144.180], ["M6", 53.696, 144.180], ["M6", 63.296, 144.180],
+  ["M6", 5.696, 133.380], ["M6", 15.296, 133.380], ["M6", 24.896, 133.380], ["M6", 34.496, 133.380], ["M6", 44.096, 133.380], ["M6", 53.696, 133.380], ["M6", 63.296, 133.380],
+  ["M6", 5.696, 122.580], ["M6", 15.296, 122.580], ["M6", 24.896, 122.580], ["M6", 34.496, 122.580], ["M6", 44.096, 122.580], ["M6", 53.696, 122.580], ["M6", 63.296, 122.580],
+  ["M6", 5.696, 111.780], ["M6", 15.296, 111.780], ["M6", 24.896, 111.780], ["M6", 34.496, 111.780], ["M6", 44.096, 111.780], ["M6", 53.696, 111.780], ["M6", 63.296, 111.780],
+  ["M6", 5.696, 100.980], ["M6", 15.296, 100.980], ["M6", 24.896, 100.980], ["M6", 34.496, 100.980], ["M6", 44.096, 100.980], ["M6", 53.696, 100.980], ["M6", 63.296, 100.980],
+  ["M6", 5.696, 90.180], ["M6", 15.296, 90.180], ["M6", 24.896, 90.180], ["M6", 34.496, 90.180], ["M6", 44.096, 90.180], ["M6", 53.696, 90.180], ["M6", 63.296, 90.180],
+  ["M6", 5.696, 79.380], ["M6", 15.296, 79.380], ["M6", 24.896, 79.380], ["M6", 34.496, 79.380], ["M6", 44.096, 79.380], ["M6", 53.696, 79.380], ["M6", 63.296, 79.380],
+  ["M6", 5.696, 68.580], ["M6", 15.296, 68.580], ["M6", 24.896, 68.580], ["M6", 34.496, 68.580], ["M6", 44.096, 68.580], ["M6", 53.696, 68.580], ["M6", 63.296, 68.580],
+  ["M6", 5.696, 57.780], ["M6", 15.296, 57.780], ["M6", 24.896, 57.780], ["M6", 34.496, 57.780], ["M6", 44.096, 57.780], ["M6", 53.696, 57.780], ["M6", 63.296, 57.780],
+  ["M6", 5.696, 46.980], ["M6", 15.296, 46.980], ["M6", 24.896, 46.980], ["M6", 34.496, 46.980], ["M6", 44.096, 46.980], ["M6", 53.696, 46.980], ["M6", 63.296, 46.980],
+  ["M6", 5.696, 36.180], ["M6", 15.296, 36.180], ["M6", 24.896, 36.180], ["M6", 34.496, 36.180], ["M6", 44.096, 36.180], ["M6", 53.696, 36.180], ["M6", 63.296, 36.180],
+  ["M6", 5.696, 25.380], ["M6", 15.296, 25.380], ["M6", 24.896, 25.380], ["M6", 34.496, 25.380], ["M6", 44.096, 25.380], ["M6", 53.696, 25.380], ["M6", 63.296, 25.380],
+  ["M6", 5.696, 14.580], ["M6", 15.296, 14.580], ["M6", 24.896, 14.580], ["M6", 34.496, 14.580], ["M6", 44.096, 14.580], ["M6", 53.696, 14.580], ["M6", 63.296, 14.580],
+  ["M6", 5.696, 3.780], ["M6", 15.296, 3.780], ["M6", 24.896, 3.780], ["M6", 34.496, 3.780], ["M6", 44.096, 3.780], ["M6", 53.696, 3.780], ["M6", 63.296, 3.780],
 ]
