@@ -108,7 +108,7 @@ Power
 The block has one supply and one ground, VDD and VSS, at 0.7 V nominal and
 0.63 V at the slow corner. Its power pins are M7 straps over the whole die,
 0.544 um wide, one VDD and one VSS strap in every 9.6 um. Counted from the west
-edge of u_chan0, VDD straps stand at 2.4 um and VSS straps at 7.2 um modulo
+edge of u_chan0, VDD straps stand at 4.896 um and VSS straps at 5.696 um modulo
 9.6 um. The chip's supply layer (M8, horizontal) must cross every strap, with
 a via at each crossing, at a vertical pitch no larger than the one the block's
 IR figure assumes.
@@ -122,7 +122,7 @@ IR figure assumes.
    * - M7 strap pitch, each net
      - 9.6 um
    * - largest pitch of the chip's M8 crossings along each strap
-     - 9.6 um, the first within 4.8 um of the south edge
+     - 4.8 um, the first within 2.4 um of the south edge
    * - static IR drop inside the block, fed at those crossings
      - 2.0% of the supply at most (1.4% in a partition plus 0.6% in the top)
    * - power in the sustained workload

@@ -827,6 +827,13 @@ pitch of M5 and the 0.064 um pitch of M7. A channel carries 327 pins on its
 north edge, the clock included, and 64 on its south edge. Each smp, hop and
 dac pin of the top stands on the track of the channel pin it serves, and bit i
 of rxp_in and rxp_out share one M7 track, which the supply straps leave free.
+These tracks lie in the wide gaps between supply pairs that stand wholly over
+a partition, 17 bits to a gap and four tracks apart. Over a partition the wire
+between the two pass-through stages can only take M7. In a channel between
+partitions the router took M5, and the resistance of that wire put the slew at
+its far end at 0.39 ns against the library's 0.32 ns. Nets that span more than
+half the die get three times the M7 spacing, since a neighbour on the next
+track for the whole 250 um added about 30 fF and the same slew miss.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -877,9 +884,18 @@ Each partition has the kit's followpin rails on M1 and M2 and straps on M5 and
 M6. Its M6 straps span the partition's full width, VDD and VSS alternating
 every 5.4 um, and are its only power pins. The partitions have no M7. The
 top's M7 straps are 0.544 um wide, the widest the rules allow, with one VDD and
-one VSS strap in every 9.6 um pitch, at 2.4 um and 7.2 um from each
+one VSS strap in every 9.6 um pitch, at 4.896 um and 5.696 um from each
 partition's origin. They drop onto the partitions' M6 pins wherever they cross
 and are the top's own power pins, which the chip's supply layer (M8) crosses.
+
+The two straps of each pitch stand as a pair, and the pair is placed over the
+middle of each channel copy (33.48 um from its origin) and 1.1 to 2.0 um from
+that of the estimator, with 0.8 um or more between any strap and a
+partition's side edge. The top's drop analysis draws each partition's current
+at the middle of its M6 pins. With the straps 2.3 and 2.5 um from the middle
+and feed points 9.6 um apart, the top read 0.73% on VDD and 0.70% on VSS
+(sign-off run of the layout of commit bb397e4), most of it along the 0.288 um
+M6 pins between the straps and the middle, and along M7 between feed points.
 
 The static IR-drop limit of 2% per rail is shared between the levels, because
 their drops add. Each level's run measures its own share at SS with 3 mW or
@@ -897,8 +913,8 @@ more for each SRAM.
      - 1.4%
      - 8.8 mV
      - the points where the top's M7 straps cross the partition's M6 pins
-       (x = 2.4 + 9.6k um on each VDD strap, 7.2 + 9.6k um on each VSS strap),
-       so the drop along M6 is counted here
+       (x = 4.896 + 9.6k um on each VDD strap, 5.696 + 9.6k um on each VSS
+       strap), so the drop along M6 is counted here
    * - alphecca_dpd
      - 0.6%
      - 3.8 mV
@@ -998,6 +1014,6 @@ Margins
      - 28%
      -
    * - IR drop, partition plus top
-     - not yet measured
+     - 1.37% (VDD, dpd_channel plus top, sign-off runs of commit cc26517)
      - 2.0%
-     -
+     - 0.63%

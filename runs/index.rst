@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command on 2026-12-23.
+Each row is one run of the flow or of the sign-off command on 2026-12-23 or 24.
 Slack is the worst at SS for setup and at FF for hold, from the flow's stage
 report unless the row names a sign-off run. Area is the standard-cell area
 without fill and taps. The records below the table give the cause and fix of
@@ -155,6 +155,42 @@ each run that decided something.
      - none
      - 0 (2 markers cleared by the ECO stage)
      - 1,746 um^2, 12,356 cells
+   * - A and B, same layouts rebuilt, GDS without dates
+     - 203468f
+     - SIGNOFF PASS (both)
+     - +28.3 / +29.8
+     - 0
+     - +9.3 / +9.7
+     - none
+     - 0
+     - 61,000 and 64,109 cells
+   * - top, bus over the partitions, spaced wires, ECO slew and DAC-port repair
+     - bb397e4
+     - signoff (all checks), IR open
+     - +5.5
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 12,748 cells
+   * - A and B, feed points of the new strap pair
+     - cc26517
+     - SIGNOFF PASS (both)
+     - +28.3 / +29.8
+     - 0
+     - +9.3 / +9.7
+     - none
+     - 0
+     - 61,000 and 64,109 cells
+   * - top, strap pair over each partition, fed every 4.8 um, port buffers kept
+     - cc26517
+     - SIGNOFF PASS
+     - +6.2
+     - 0
+     - +9.7
+     - none
+     - 0
+     - 1,884 um^2, 14,144 cells
 
 Records
 -------
@@ -168,3 +204,4 @@ Records
    scan_order
    partition_signoff
    top_signoff
+   top_closure

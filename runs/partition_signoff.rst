@@ -148,3 +148,16 @@ SIGNOFF PASS::
 The DRC check draws 36 of the channel's 175 windows and 40 of the estimator's
 200, so the rest of each die was not run through the deck. The SRAM views are typical only, so power, IR drop
 and the paths that touch the SRAMs are estimates.
+
+Runs repeated on the final files
+--------------------------------
+
+The merge script once rewrote both partitions' GDS with new header dates after
+these runs, so the top's levels check found no run that had judged them. The
+merge now writes no dates, and both partitions were rebuilt from a clean build
+folder with the same layouts. Their whole runs were repeated twice on these
+files: once at commit 203468f and once at commit cc26517, after the top's
+M7 straps moved and with them the partitions' feed points. Both ended in
+SIGNOFF PASS with the timing, power and cell figures above. With the new feed
+points the drop reads 0.87% (VDD) and 0.79% (VSS) in dpd_channel and 0.54% and
+0.63% in dpd_estimator.

@@ -2,19 +2,19 @@ name,figure,value
 alphecca_dpd,bench_latency_cycles,14
 alphecca_dpd,bench_lms_iteration_cycles,1055
 alphecca_dpd,bench_samples_per_cycle,4
-alphecca_dpd,cell_area_um2,1746.01
+alphecca_dpd,cell_area_um2,1884.35
 alphecca_dpd,core_area_um2,123938
 alphecca_dpd,die_area_um2,125610
 alphecca_dpd,excepted_endpoints,32
 alphecca_dpd,exceptions,12
-alphecca_dpd,hold_slack_ns,0.009501
+alphecca_dpd,hold_slack_ns,0.009731
 alphecca_dpd,max_delays_ns,11.542
 alphecca_dpd,period_ns,0.709
-alphecca_dpd,power_mw,213.405
-alphecca_dpd,setup_slack_ns,0.01135
+alphecca_dpd,power_mw,214.705
+alphecca_dpd,setup_slack_ns,0.006216
 alphecca_dpd,synth_cells,5273
 alphecca_dpd,timed_endpoints,13170
-alphecca_dpd,wire_length_um,346351
+alphecca_dpd,wire_length_um,384451
 dpd_channel,cell_area_um2,7564.96
 dpd_channel,core_area_um2,15921.4
 dpd_channel,die_area_um2,16596.7

@@ -1,5 +1,5 @@
-Sign-off of the top, first pass
-===============================
+Sign-off of the top
+===================
 
 The whole sign-off command ran once on the top's layout of commit ea5f164
 (448.304 x 280.190 um), built on the final views of both partitions of commit
@@ -129,3 +129,74 @@ stand as before. The failing and open lines::
 
 The partitions' whole runs must be repeated on their current GDS before the
 top's IR share can be judged with their currents.
+
+Third run
+---------
+
+The whole command ran on the layout of commit bb397e4, after both partitions'
+runs had been repeated on their current GDS and with the fixes for slew, the
+gate-level assertions and flat timing (runs/top_closure.rst). Levels, gate-level
+runs, electrical checks, LVS and DRC passed, and only the IR share failed with
+the partitions' currents included (the other failures were pending rows that
+no longer failed)::
+
+    OPEN  ir           0 of 2 items passed, 450 s
+            fail drop/VDD: 0.73429 % (at most 0.6), 4.63 mV at u_chan0 (66.418, 141.138)
+            fail drop/VSS: 0.69841 % (at most 0.6), 4.4 mV at u_chan0 (66.746, 135.826)
+    SIGNOFF FAIL alphecca_dpd (not signed off): 26 passed; failed: gatesim, levels, record; open: ir
+
+Fourth run
+----------
+
+With the supply pair over the middle of each partition, the chip's M8 assumed
+every 4.8 um and the port buffers kept (commit cc26517), after both partitions'
+whole runs on the same commit, the whole command passed and recorded its
+figures in runs/signoff.csv. It took 21 minutes with eight cores::
+
+    PASS  slack        42 of 42 items passed, 124 s
+    PASS  electrical   13 of 13 items passed, 124 s
+    PASS  gatesim      24 of 24 items passed, 124 s
+    PASS  ir           2 of 2 items passed, 506 s
+    PASS  lvs          7 of 7 items passed, 575 s
+    PASS  drc          3 of 3 items passed, 1241 s
+    PASS  levels       2 of 2 items passed, 0 s
+    figures: ... cell_area_um2=1884.3 wire_length_um=3.8445e+05 power_mw=214.7 period_ns=0.709 setup_slack_ns=0.006216 hold_slack_ns=0.009731 ...
+    SIGNOFF PASS alphecca_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Main figures, first and fourth runs
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - First run
+     - Fourth run
+     - Limit
+   * - setup slack, SS
+     - +11.4 ps
+     - +6.2 ps
+     - at least 0
+   * - hold slack, FF
+     - +9.5 ps
+     - +9.7 ps
+     - at least 0
+   * - worst slew, SS
+     - 0.80 ns
+     - 0.223 ns
+     - 0.32 ns
+   * - static IR drop, VDD and VSS
+     - 0.89%, 0.82%
+     - 0.49%, 0.54%
+     - 0.6% share
+   * - power in the sustained workload
+     - 213.4 mW
+     - 214.7 mW
+     -
+   * - cells as placed at the top
+     - 12,356
+     - 14,144
+     -
+
+The DRC deck ran on 261 of the die's 1,305 windows, so most of the die was
+not run through it, and 94,361 markers in 15 rules that stock blocks also
+break were not judged. The SRAM views are typical only, so power and IR drop
+are estimates.
