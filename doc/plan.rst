@@ -1014,6 +1014,6 @@ Margins
      - 28%
      -
    * - IR drop, partition plus top
-     - 1.37% (VDD, dpd_channel plus top, sign-off runs of commit cc26517)
+     - 1.37% (VDD, dpd_channel plus top, sign-off runs of commit 8b959b6)
      - 2.0%
      - 0.63%

@@ -174,7 +174,7 @@ each run that decided something.
      - 0
      - 12,748 cells
    * - A and B, feed points of the new strap pair
-     - cc26517
+     - 8b959b6
      - SIGNOFF PASS (both)
      - +28.3 / +29.8
      - 0
@@ -183,7 +183,7 @@ each run that decided something.
      - 0
      - 61,000 and 64,109 cells
    * - top, strap pair over each partition, fed every 4.8 um, port buffers kept
-     - cc26517
+     - 8b959b6
      - SIGNOFF PASS
      - +6.2
      - 0

@@ -156,7 +156,7 @@ The merge script once rewrote both partitions' GDS with new header dates after
 these runs, so the top's levels check found no run that had judged them. The
 merge now writes no dates, and both partitions were rebuilt from a clean build
 folder with the same layouts. Their whole runs were repeated twice on these
-files: once at commit 203468f and once at commit cc26517, after the top's
+files: once at commit 203468f and once at commit 8b959b6, after the top's
 M7 straps moved and with them the partitions' feed points. Both ended in
 SIGNOFF PASS with the timing, power and cell figures above. With the new feed
 points the drop reads 0.87% (VDD) and 0.79% (VSS) in dpd_channel and 0.54% and

@@ -32,7 +32,7 @@ read these slews at 0.25 ns, so no repair acted on them. The bus now takes
 only the gaps between supply straps that lie wholly over a partition, and
 nets that span more than half the die get three times the M7 spacing
 (flow/alphecca_dpd_route.tcl). The worst slew then read 0.312 ns, and 0.223 ns
-in the signed-off layout (commit cc26517).
+in the signed-off layout (commit 8b959b6).
 
 A rule of double width was tried first. The router drew every segment of
 those nets at the default width, and more of them took the channels, so the
@@ -86,7 +86,7 @@ with the straps and their layouts did not change.
    * - 4.896 / 6.096 um, fed every 9.6 um
      - below 0.6%
      - 0.67%
-     - ir check of the layout before cc26517
+     - ir check of the layout before 8b959b6
    * - 4.896 / 6.096 um, fed every 4.8 um
      - 0.49%
      - 0.59%
@@ -94,7 +94,7 @@ with the straps and their layouts did not change.
    * - 4.896 / 5.696 um, fed every 4.8 um
      - 0.49%
      - 0.54%
-     - ir check of cc26517
+     - ir check of 8b959b6
 
 Port buffers
 ------------

@@ -149,7 +149,7 @@ Fourth run
 ----------
 
 With the supply pair over the middle of each partition, the chip's M8 assumed
-every 4.8 um and the port buffers kept (commit cc26517), after both partitions'
+every 4.8 um and the port buffers kept (commit 8b959b6), after both partitions'
 whole runs on the same commit, the whole command passed and recorded its
 figures in runs/signoff.csv. It took 21 minutes with eight cores::
 
