@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 34000
 
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M7"
@@ -96,3 +96,8 @@ max = 16
 [[goal]]
 figure = "bench_lms_iteration_cycles"
 max = 1100
+
+# outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 125612

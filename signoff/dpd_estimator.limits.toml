@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 98000
 
 [limits]
-ir_drop_pct = 1.4
+ir_drop_pct = 1.2
 
 [routing]
 top_layer = "M6"
@@ -27,3 +27,8 @@ name = "clk_tx"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 17668
