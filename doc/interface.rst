@@ -10,6 +10,10 @@ top. This document gives what is seen at the ports and registers. The
 arithmetic behind the DAC words and the coefficient updates is given in the
 specification, in its sections on the channel and the estimator.
 
+Two revisions are delivered. Revision 2 adds continuous-phase hops, and
+differs from revision 1 only where this document says so (PROF_CTRL_p and the
+hop rules).
+
 Conventions
 -----------
 
@@ -216,6 +220,30 @@ A hop uses a profile as written by packets whose last word was accepted at
 cfg_in at least 32 cycles before the hop's port time. The terms that a hop
 loads from a profile written more recently than that are not specified.
 
+Continuous-phase hops (revision 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 2, bit 0 of PROF_CTRL_p (C_p) selects how a hop to profile p
+treats the phase. With C_p = 0 the hop is as above. With C_p = 1 the lane-0
+phase of the hop's word is the one that the word would have had without the
+hop: the previous word's lane-0 phase plus F_4 and the wrap carry of the
+previous terms and remainder. Its remainder is 0, and its lanes 1 to 3 and
+every later word follow the frequency word, remainder step and modulus of
+profile p. The specification gives the update exactly.
+
+C_p takes effect exactly, with no unspecified window. A PROF_CTRL_p write in a
+packet whose data word is accepted at cfg_in at edge t is used by every hop to
+p with port time t+6 or later. A hop to p with port time t+5 or earlier uses
+the value from before the write, including a hop whose word is captured at the
+edge at which the write reaches the channel. A PROF_CTRL_p write does not
+restart the derivation of the profile's terms, so it never makes a hop's terms
+unspecified.
+
+Hops in consecutive words are each taken in full, in order. A hop in the word
+after another hop starts from the phase, remainder and terms that the first
+hop loaded. A clk_tx reset clears every C_p to 0. PROF_CTRL_p reads C_p in bit
+0 and zeros above it.
+
 Feedback and capture
 --------------------
 
@@ -415,7 +443,8 @@ back sign-extended to 32 bits.
      - PROF_CTRL_p
      - RW
      - 0
-     - [0] continuous phase, reserved, reads 0 and ignores writes
+     - [0] continuous phase. Revision 1: reserved, reads 0 and ignores
+       writes. Revision 2: read/write, see Hops
    * - 0x800 + 2a + h
      - RING_a_h
      - RO
@@ -556,6 +585,8 @@ seen at the ports as follows.
        set.
    * - profile register
      - used by hops with port time t+32 or later
+   * - PROF_CTRL_p (revision 2)
+     - used by hops with port time t+6 or later, and by none earlier
    * - EST_CTRL arm
      - first word in every ring has port time t+16
    * - RING_CLEAR, EST_CTRL clear
@@ -595,6 +626,13 @@ Where requests meet
      - A write whose packet ended 32 or more cycles before the hop's port time
        is used. A hop sooner after the write loads terms that are not
        specified. A running profile is never changed by a write.
+   * - hop and PROF_CTRL_p write (revision 2)
+     - A hop with port time t+5 or earlier uses the old bit, one with t+6 or
+       later the new bit, for a write accepted at edge t. Both requests are
+       taken.
+   * - hops in consecutive cycles
+     - Each is taken in full. The later hop starts from the state that the
+       earlier one loaded.
    * - trigger and arm
      - A trigger whose newest word coincides with an arm's first word is
        ignored, and the arm is taken. An earlier trigger freezes the old

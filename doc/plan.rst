@@ -174,14 +174,49 @@ The lane phases are formed off the loop from the word's P and R and the current
 terms. Lane 0 is P. Lane k (1 to 3) is (P + F_k + c_k) mod 2^48, with c_k = 1
 when R + D_k, as a 34-bit signed sum, is 0 or more.
 
-The continuous-phase bit of each profile is reserved in this revision. It
-reads 0, ignores writes and has no effect. The later revision uses it so that a
-hop to a profile with the bit set switches the frequency word and modulus,
-keeps the running phase and clears the remainder. For such a hop the loop
-makes P = (P + F_4 + c) mod 2^48 with the old terms and the old remainder, as
-if no hop had come, then R = 0 and terms = derived terms of profile p. A hop
-to a profile with the bit clear behaves as in this revision. The change is
-confined to the loop's load terms in the channel.
+The continuous-phase bit of each profile is reserved in revision 1. It reads
+0, ignores writes and has no effect.
+
+Revision 2: continuous-phase hops
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision 2 is the same design with one change in the channel. The
+continuous-phase bit C_p of each profile (PROF_CTRL_p[0]) is a read/write bit,
+reset to 0. A hop to a profile with C_p = 0 behaves as in revision 1. A hop to
+profile p with C_p = 1 switches the frequency word, remainder step and modulus
+to those of profile p and clears the remainder, but keeps the running phase
+instead of loading S_p. The loop update at edge e+1 becomes:
+
+.. code-block:: text
+
+   if reset:        P = 0; R = 0; terms = reset terms
+   elif h and C:    s2 = R + D_4;  c = (s2 >= 0)      (old terms, old R)
+                    P = (P + F_4 + c) mod 2^48
+                    R = 0; terms = derived terms of profile p
+   elif h:          P = S_p; R = 0; terms = derived terms of profile p
+   else:            as in revision 1
+
+C is the bit of profile p as the hop finds it, which the interface document
+gives to the cycle. After a continuous-phase hop, lane 0 of the hop's own word
+carries exactly the phase that it would have carried without the hop, the
+previous word's lane-0 phase advanced by the old F_4 and the old carry. Lanes
+1 to 3 of that word, and every later word, follow profile p from there with R =
+0. The frequency therefore changes between lane 0 and lane 1 of the hop's word,
+and the phase has no step. The old carry is taken because it belongs to the
+fraction accumulated under the old modulus. The remainder is then cleared,
+because a fraction of the old modulus has no meaning under the new one.
+
+This choice also keeps the loop as it is. P + F_4 + c is the sum that the
+carry-select adder already forms for a word without a hop, so a continuous-phase
+hop only steers the last multiplexer. That multiplexer selects S_p on a
+registered term L = h and not C_p, which the input register captures beside h
+one cycle before the loop uses it. No gate is added ahead of the hop
+multiplexer, and the remainder and terms still load on h.
+
+Hops in consecutive words are each taken in full. A continuous-phase hop in the
+word after another hop advances P with the terms that the first hop loaded and
+R = 0. Only the bits, one flop each, and the registered L are added, so the
+cell count changes by a few tens of cells.
 
 Sine and cosine
 ~~~~~~~~~~~~~~~
