@@ -824,6 +824,16 @@ column gives the outlines as built and signed off.
      - 338,000
      - 4 x 61,000 + 64,109 + 12,356 = 320,465 after routing
 
+The size target is the requirements' estimate of about 340,000 cells as
+placed (A about 68,000, B about 49,000, the top about 17,000), and the last
+row of the table measures it. The planned sizes in the sign-off limits (cells
+= 136,000, 98,000 and 34,000) are a different figure, a ceiling on each level's
+synthesized netlist at twice its estimate. Synthesis settings alone move the
+count by about half (register policy, adder mapping, Vt mix), so the ceiling
+leaves room for them, and the sign-off size check admits up to 1.5 times the
+ceiling. The measured synthesized counts (55,051 and 60,347) lie well inside
+it.
+
 A channel's north edge west of its SRAM column is shared out by interface:
 samples 45%, hop, reset, clock and scan 8%, the register bus 23%, and the
 estimator's and read-back ports 24%. The NCO loop's region stands under the
