@@ -244,6 +244,13 @@ after another hop starts from the phase, remainder and terms that the first
 hop loaded. A clk_tx reset clears every C_p to 0. PROF_CTRL_p reads C_p in bit
 0 and zeros above it.
 
+A continuous-phase hop to the profile already running is not a null
+operation. It reloads the same terms and clears the remainder, so the phase
+afterwards lags the phase without the hop by the fraction that the remainder
+held. After any continuous-phase hop, the phase of the n-th later word is the
+hop word's lane-0 phase advanced by n (F_p + A_p / B_p) exactly, in place of
+the start phase of the plain hop.
+
 Feedback and capture
 --------------------
 
@@ -781,6 +788,11 @@ pin's budget plus the top's share of the path. Ports between a partition
 register and a top register take 0.4 of the period on the top's side, which
 leaves the partition 404 ps.
 
+In revision 2 one input path has logic ahead of its register. hop_strobe and
+hop_profile also feed the register of the phase-load term (hop_strobe and not
+C of the profile named), through a 4:1 select and a gate. The hop budget below
+holds for that path too.
+
 .. list-table:: dpd_channel (partition A)
    :header-rows: 1
    :widths: 20 6 7 10 12 45
@@ -1023,6 +1035,8 @@ match.
        later, and to none earlier
    * - profile register write
      - used by hops with port time e+28 or later
+   * - PROF_CTRL_p write (revision 2)
+     - used by hops with port time e+2 or later, and by none earlier
    * - RING_STATUS read
      - reports the ring's state after edge e+1, driven after edge e+2
    * - ring word read
