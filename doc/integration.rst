@@ -122,9 +122,9 @@ IR figure assumes.
    * - M7 strap pitch, each net
      - 9.6 um
    * - largest pitch of the chip's M8 crossings along each strap
-     - 4.8 um, the first within 2.4 um of the south edge
+     - 14.4 um, the first within 2.4 um of the south edge
    * - static IR drop inside the block, fed at those crossings
-     - 2.0% of the supply at most (1.4% in a partition plus 0.6% in the top)
+     - 2.0% of the supply at most (1.2% in a partition plus 0.8% in the top)
    * - power in the sustained workload
      - not yet measured
 

@@ -5,7 +5,7 @@
 set block [ord::get_db_block]
 set span_min [expr {0.5 * [[$block getDieArea] dy]}]
 create_ndr -name crossing_spaced -spacing {M7 *3}
-set spaced 0
+set spaced {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   set ys {}
@@ -19,7 +19,61 @@ foreach net [$block getNets] {
   }
   if {[llength $ys] > 1 && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span_min} {
     assign_ndr -ndr crossing_spaced -net [$net getName]
-    incr spaced
+    dict set spaced [$net getName] 1
   }
 }
-puts "route: $spaced nets crossing the partitions get spaced wires"
+
+# pass-through runs
+# Each bit runs from its south stage to its north stage through whatever placement repair put
+# between them. Where repair buffered a run into pieces under half the die, no piece gets the
+# rule, and none needs it: their slew was at most 191 ps at SS on the signed-off layout.
+proc cone {nets direction} {
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      foreach next [$inst getITerms] {
+        if {[$next getNet] eq "NULL"} continue
+        if {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]} { lappend nets [$next getNet] }
+      }
+    }
+  }
+  return $seen
+}
+
+set south_outputs {}
+set north_inputs {}
+foreach inst [$block getInsts] {
+  if {[string match u_rx_passthrough.south_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend south_outputs [$iterm getNet] }
+    }
+  }
+  if {[string match u_rx_passthrough.rxp_out_* [$inst getName]]} {
+    lappend north_inputs [[$inst findITerm D] getNet]
+  }
+}
+set from_south [cone $south_outputs forward]
+set run_nets {}
+set runs_spaced 0
+foreach net $north_inputs {
+  set on_spaced 0
+  dict for {name _} [cone [list $net] backward] {
+    if {![dict exists $from_south $name]} continue
+    dict set run_nets $name 1
+    if {[dict exists $spaced $name]} { set on_spaced 1 }
+  }
+  incr runs_spaced $on_spaced
+}
+set spaced_in_runs 0
+dict for {name _} $spaced {
+  if {[dict exists $run_nets $name]} { incr spaced_in_runs }
+}
+puts "route: [dict size $spaced] nets crossing the partitions get spaced wires, $spaced_in_runs of them in pass-through runs"
+puts "route: [llength $north_inputs] pass-through runs between the clk_rx stages on [dict size $run_nets] nets, $runs_spaced of them on one net longer than half the die"

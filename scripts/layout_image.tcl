@@ -1,4 +1,4 @@
-# picture of a layout: DEF, output PNG and extra LEFs from the environment
+# floorplan picture of a layout: DEF, output PNG, width and extra LEFs from the environment
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -9,13 +9,51 @@ foreach lef [expr {[info exists ::env(IMAGE_LEFS)] ? $::env(IMAGE_LEFS) : ""}] {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# layers left out of the picture, such as the top's M7 straps over the partitions
-foreach layer [expr {[info exists ::env(IMAGE_HIDDEN_LAYERS)] ? $::env(IMAGE_HIDDEN_LAYERS) : ""}] {
-  gui::set_display_controls "Layers/$layer" visible false
+# SRAMs inside the partitions
+# A partition's abstract hides its SRAMs, so they are copied from the partition's own DEF
+# over each instance, for the picture alone. Every partition is placed R0.
+foreach inst [$block getInsts] {
+  set partition_def build/[[$inst getMaster] getName]/final.def
+  if {![file exists $partition_def]} continue
+  lassign [$inst getLocation] origin_x origin_y
+  set stream [open $partition_def]
+  while {[gets $stream line] >= 0} {
+    if {[string match "END COMPONENTS*" $line]} break
+    if {[regexp {^\s*- (\S+) (fakeram\S*) \+ \S+ \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]} {
+      set sram [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$inst getName]/$name"]
+      $sram setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
+      $sram setLocation [expr {$origin_x + $x}] [expr {$origin_y + $y}]
+      $sram setPlacementStatus FIRM
+    }
+  }
+  close $stream
+}
+
+# wires, supply straps, obstructions and the viewer's own names are left out
+foreach control {Layers/* Nets/Signal Nets/Clock Nets/Power Nets/Ground Blockages/Placement Blockages/Routing
+                 Misc/Instances/Names Misc/Instances/Pins {Misc/Scale bar}} {
+  gui::set_display_controls $control visible false
+}
+
+# SRAMs in red, the level's own logic cells in cyan, partitions by name
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match fakeram* [$master getName]]} {
+    gui::highlight_inst [$inst getName] 4
+  } elseif {[$master isBlock]} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMax] / double($dbu) - 20}]
+    add_label -position [list $x $y] -anchor center -color white -size 14 [$inst getName]
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    gui::highlight_inst [$inst getName] 2
+  }
 }
 
 # the whole die, which the viewer does not fit by itself in a session without a window
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 240 $::env(IMAGE_PNG)
+set die [$block getDieArea]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 720}]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width $width $::env(IMAGE_PNG)

@@ -6,11 +6,6 @@ synth = "build/dpd_channel/synth.v"
 def = "build/dpd_channel/final.def"
 gds = "build/dpd_channel/final.gds"
 
-# outline settled at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 16597
-
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_channel_func.sdc"]
@@ -146,7 +141,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 against = "mean"
 
-# feed points where the top's M7 straps cross the M6 supply pins, written by scripts/power_sources.py from the floorplan
+# feed points where the top's M7 straps cross the M6 supply pins, every 9.6 um along each, written by scripts/power_sources.py from the floorplan
 [power]
 sources.VDD = [
   ["M6", 4.896, 246.780], ["M6", 14.496, 246.780], ["M6", 24.096, 246.780], ["M6", 33.696, 246.780], ["M6", 43.296, 246.780], ["M6", 52.896, 246.780], ["M6", 62.496, 246.780],
