@@ -11,13 +11,19 @@ include tools/flow.mk
 # targets of the top level
 -include flow/alphecca_dpd.mk
 
+# revision 2 of the channel, a layout ECO
+-include eco/eco.mk
+
+# revision 2: descriptions, the top's hand-off set
+-include flow/revision2.mk
+
 .SECONDEXPANSION:
-.PHONY: all views signoff FORCE
+.PHONY: all views signoff release FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 all: views
-views: $(foreach level,$(LEVELS),handoff-$(level))
+views: $(foreach level,$(LEVELS) $(eco_levels),handoff-$(level))
 
 rtl_files = $(shell jq -r '.files[]' designs/$(1).json)
 
@@ -98,15 +104,21 @@ build/%/handoff.done: build/%/views.done
 	cp constraints/$*_func.sdc constraints/$*_shift.sdc build/$*/views/
 	touch $@
 
-# sign-off of every level, one whole run at a time, then the project's own checks
+# sign-off of every level of both revisions, one whole run at a time, then the project's own checks;
+# SIGNOFF_FLAGS=--release (make release) holds every run to the release bars
 SIGNOFF_JOBS ?= 5
+SIGNOFF_FLAGS ?=
 signoff-%: build/%/handoff.done FORCE
 	mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* > build/signoff/$*.log 2>&1; code=$$?; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1; code=$$?; \
 	  tail -n 45 build/signoff/$*.log; exit $$code
 
 signoff:
-	status=0; for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; $(MAKE) checks || status=1; exit $$status
+	status=0; for level in $(LEVELS) $(eco_levels); do $(MAKE) signoff-$$level || status=1; done; \
+	  $(MAKE) checks || status=1; $(MAKE) checks-eco || status=1; exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # per level
 synth-%: build/%/synth.v ;

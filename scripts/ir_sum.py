@@ -43,7 +43,10 @@ def read_level(reports, level):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", default="build/signoff")
+    parser.add_argument("--partitions", nargs="+", default=PARTITIONS)
+    parser.add_argument("--top", default=TOP)
     arguments = parser.parse_args()
+    partitions, top = arguments.partitions, arguments.top
 
     passed = failed = 0
 
@@ -56,7 +59,7 @@ def main():
             failed += 1
 
     drops = {}
-    for level in PARTITIONS + [TOP]:
+    for level in partitions + [top]:
         found, problem = read_level(arguments.reports, level)
         if problem:
             line(level, False, problem)
@@ -65,17 +68,17 @@ def main():
         line(level, True, ", ".join(f"{rail} {value:.3f} %" for rail, value in sorted(found.items())))
 
     # the partitions' drops add to the top's at the crossings that feed them
-    if all(level in drops for level in PARTITIONS + [TOP]):
+    if all(level in drops for level in partitions + [top]):
         rails = sorted(set().union(*drops.values()))
         for rail in rails:
-            missing = [level for level in PARTITIONS + [TOP] if rail not in drops[level]]
+            missing = [level for level in partitions + [top] if rail not in drops[level]]
             if missing:
                 line(f"rail {rail}", False, f"no drop reported by {', '.join(missing)}")
                 continue
-            worst = max(PARTITIONS, key=lambda level: drops[level][rail])
-            total = drops[worst][rail] + drops[TOP][rail]
+            worst = max(partitions, key=lambda level: drops[level][rail])
+            total = drops[worst][rail] + drops[top][rail]
             line(f"rail {rail}", total <= LIMIT_PCT,
-                 f"{total:.3f} % ({worst} {drops[worst][rail]:.3f} % + {TOP} {drops[TOP][rail]:.3f} %, at most {LIMIT_PCT} %)")
+                 f"{total:.3f} % ({worst} {drops[worst][rail]:.3f} % + {top} {drops[top][rail]:.3f} %, at most {LIMIT_PCT} %)")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from scan_shift import read_netlists
+
 PHYSICAL = re.compile(r"^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_\w+\s")
 
 # minimum reset lengths of the specification, in rising edges of each clock
@@ -39,6 +41,39 @@ def ports(path, top):
     return found
 
 
+def instance_paths(modules, name, prefix, paths):
+    paths.setdefault(name, []).append(prefix)
+    for master, instance, _ in modules[name].instances:
+        if master in modules:
+            instance_paths(modules, master, f"{prefix}{instance}.", paths)
+    return paths
+
+
+# the output net of each register that --register names, below every instance of its module
+def registers(files, top, patterns):
+    modules = read_netlists(files)
+    paths = instance_paths(modules, top, "", {})
+    found, unmatched = [], []
+    for pattern in patterns:
+        # * is the only wildcard, so brackets match bus bits
+        matcher = re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+        hits = []
+        for module, prefixes in paths.items():
+            for master, name, pins in modules[module].instances:
+                if not re.match(r"^(SDF|DFF)", master) or not matcher.fullmatch(name):
+                    continue
+                net = (pins.get("QN") or pins.get("Q") or [None])[0]
+                if net is None or net.startswith("1'b"):
+                    continue
+                reference = net if re.fullmatch(r"[\w$]+(\[\d+\])?", net) else f"\\{net} "
+                hits += [(f"{prefix}{name}", f"{prefix}{reference}") for prefix in prefixes]
+        if hits:
+            found += hits
+        else:
+            unmatched.append(pattern)
+    return found, unmatched
+
+
 def prepare(arguments):
     out = arguments.out
     os.makedirs(out, exist_ok=True)
@@ -65,6 +100,14 @@ def prepare(arguments):
         json.dump({"missing": [f"module {arguments.top}"]}, open(f"{out}/watch.json", "w"))
         return 0
 
+    watch = [item + (item[0],) for item in WATCH[arguments.level]]
+    if arguments.register:
+        found, unmatched = registers(files, arguments.top, arguments.register)
+        if unmatched:
+            json.dump({"missing": [f"register {pattern}" for pattern in unmatched]}, open(f"{out}/watch.json", "w"))
+            return 0
+        watch += [(name, 1, False, 0, reference) for name, reference in found]
+
     connections = []
     for port, kind in top_ports.items():
         if kind != "input":
@@ -77,9 +120,8 @@ def prepare(arguments):
             value = "'0"
         connections.append(f".{port}({value})")
 
-    watch = WATCH[arguments.level]
     offsets, offset = [], 0
-    for name, width, _, _ in watch:
+    for name, width, _, _, _ in watch:
         offsets.append(offset)
         offset += width
 
@@ -101,8 +143,8 @@ def prepare(arguments):
         sink.write("module reset_harness (input logic clk_tx, input logic clk_rx, input logic rst_tx_n, input logic rst_rx_n,\n")
         sink.write(f"                      output wire [{offset + 63}:0] watched);\n")
         sink.write(f"  {arguments.top} dut (\n    " + ",\n    ".join(connections) + ");\n\n")
-        for (name, width, _, _), start in zip(watch, offsets):
-            sink.write(f"  assign watched[{start + width - 1}:{start}] = dut.{name};\n")
+        for (_, width, _, _, reference), start in zip(watch, offsets):
+            sink.write(f"  assign watched[{start + width - 1}:{start}] = dut.{reference};\n")
         sink.write(f"  assign watched[{offset + 63}:{offset}] = '0;\n")
         sink.write("endmodule\n")
     with open(f"{out}/files.f", "w") as sink:
@@ -139,7 +181,7 @@ def judge(arguments):
                 results[int(match[1])] = (match[2] == "pass", match[3].lstrip(": "))
             if text.startswith("reset check finished"):
                 finished = True
-    for index, (name, width, rx, after) in enumerate(setup["watch"]):
+    for index, (name, width, rx, after, _) in enumerate(setup["watch"]):
         clock = "clk_rx" if rx else "clk_tx"
         edges = RX_RESET_EDGES if rx else TX_RESET_EDGES
         since = f"from edge {edges + after} of {clock}"
@@ -161,6 +203,7 @@ def main():
     first.add_argument("level", choices=sorted(WATCH))
     first.add_argument("--top")
     first.add_argument("--out", required=True)
+    first.add_argument("--register", action="append", default=[])
     first.add_argument("netlist", nargs="+")
     second = commands.add_parser("judge")
     second.add_argument("out")
