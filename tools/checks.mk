@@ -11,8 +11,21 @@ CHECK_PARASITICS_dpd_channel ?= build/dpd_channel/final.spef
 CHECK_PARASITICS_dpd_estimator ?= build/dpd_estimator/final.spef
 CHECK_PARASITICS_alphecca_dpd ?= build/alphecca_dpd/final.spef
 
+# revision 2: the channel after its ECO, the top and the estimator as they are
+CHECK_LEVELS_ECO := dpd_channel_eco alphecca_dpd_eco
+CHECK_NETLIST_dpd_channel_eco ?= build/dpd_channel_eco/final.v
+CHECK_NETLIST_alphecca_dpd_eco ?= $(CHECK_NETLIST_alphecca_dpd)
+CHECK_PARASITICS_dpd_channel_eco ?= build/dpd_channel_eco/final.spef
+CHECK_PARASITICS_alphecca_dpd_eco ?= $(CHECK_PARASITICS_alphecca_dpd)
+CHECK_STAGES_alphecca_dpd_eco ?= build/alphecca_dpd/synth_stages
+CHECK_REGISTERS_ECO := u_profiles.g_profile*.profile_continuous* load_start*
+
+check_base = $(patsubst %_eco,%,$(1))
+check_channel = $(if $(filter %_eco,$(1)),dpd_channel_eco,dpd_channel)
+check_registers = $(if $(filter %_eco,$(1)),$(foreach pattern,$(CHECK_REGISTERS_ECO),--register '$(pattern)'))
+
 # the top is simulated with the partitions' own netlists
-check_netlists = $(CHECK_NETLIST_$(1)) $(if $(filter alphecca_dpd,$(1)),$(CHECK_NETLIST_dpd_channel) $(CHECK_NETLIST_dpd_estimator))
+check_netlists = $(CHECK_NETLIST_$(1)) $(if $(filter alphecca_dpd,$(call check_base,$(1))),$(CHECK_NETLIST_$(call check_channel,$(1))) $(CHECK_NETLIST_dpd_estimator))
 
 # The kit ships models of its RVT cells only. The LVT and SLVT cells have the same functions,
 # so their models are copies with the names changed, kept in the build folder.
@@ -36,8 +49,8 @@ scan_shift = mkdir -p $(1) && python3 scripts/scan_shift.py prepare $(2) --out $
   if [ -f $(1)/files.f ]; then $(CHECK_SIM) --top scan_shift_tb -f $(1)/files.f $(CHECK_MODELS) tb/scan_shift_tb.sv > $(1)/sim.log 2>&1; fi; \
   python3 scripts/scan_shift.py judge $(1) > $(1)/check.log; code=$$?; cat $(1)/check.log; exit $$code
 
-# control outputs after the minimum reset from an all-X start: folder, level, netlists
-reset_xcheck = mkdir -p $(1) && python3 scripts/reset_xcheck.py prepare $(2) --out $(1) $(3) > $(1)/prepare.log 2>&1; \
+# control outputs and named registers after the minimum reset from an all-X start: folder, level, netlists, options
+reset_xcheck = mkdir -p $(1) && python3 scripts/reset_xcheck.py prepare $(2) --out $(1) $(4) $(3) > $(1)/prepare.log 2>&1; \
   if [ -f $(1)/files.f ]; then $(CHECK_SIM) --top reset_xcheck_tb -f $(1)/files.f $(CHECK_MODELS) tb/reset_xcheck_tb.sv > $(1)/sim.log 2>&1; fi; \
   python3 scripts/reset_xcheck.py judge $(1) > $(1)/check.log; code=$$?; cat $(1)/check.log; exit $$code
 
@@ -48,31 +61,43 @@ flat_timing = mkdir -p $(dir $(1)) && FLAT_TOP="$(2)" FLAT_NETLISTS="$(3)" FLAT_
   grep -E '^(PASS|FAIL) |^[0-9]+ passed, ' $(1); exit $$code
 
 .PHONY: checks check-scan check-reset check-eqcheck check-flat-timing check-ir check-cases
+.PHONY: checks-eco check-scan-eco check-reset-eco check-eqcheck-eco check-flat-timing-eco check-ir-eco check-cases-eco
 
 checks: check-scan check-reset check-eqcheck check-flat-timing check-ir
+checks-eco: check-scan-eco check-reset-eco check-eqcheck-eco check-flat-timing-eco check-ir-eco
 
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 check-reset: $(addprefix check-reset-,$(CHECK_LEVELS))
 check-eqcheck: $(addprefix eqcheck-,$(CHECK_LEVELS))
+check-scan-eco: $(addprefix check-scan-,$(CHECK_LEVELS_ECO))
+check-reset-eco: $(addprefix check-reset-,$(CHECK_LEVELS_ECO))
+check-eqcheck-eco: $(addprefix eqcheck-,$(CHECK_LEVELS_ECO))
 
 check-scan-%: $(CHECK_DIR)/cells/done FORCE
-	@$(call scan_shift,$(CHECK_DIR)/scan/$*,$*,$(call check_netlists,$*))
+	@$(call scan_shift,$(CHECK_DIR)/scan/$*,$(call check_base,$*),$(call check_netlists,$*))
 
 check-reset-%: $(CHECK_DIR)/cells/done FORCE
-	@$(call reset_xcheck,$(CHECK_DIR)/reset/$*,$*,$(call check_netlists,$*))
+	@$(call reset_xcheck,$(CHECK_DIR)/reset/$*,$(call check_base,$*),$(call check_netlists,$*),$(call check_registers,$*))
 
 # equivalence of the last netlist of the flow with the RTL, in a real folder below build/
 eqcheck-%: FORCE
-	@EQ_THREADS=$(CHECK_THREADS) sh tools/eqcheck/run.sh $* $(CHECK_NETLIST_$*)
+	@EQ_THREADS=$(CHECK_THREADS) $(if $(CHECK_STAGES_$*),EQ_STAGES=$(CHECK_STAGES_$*)) sh tools/eqcheck/run.sh $* $(CHECK_NETLIST_$*)
 
-flat_parasitics = . $(CHECK_PARASITICS_alphecca_dpd) $(foreach index,0 1 2 3,u_chan$(index) $(CHECK_PARASITICS_dpd_channel)) \
+flat_parasitics = . $(CHECK_PARASITICS_$(1)) $(foreach index,0 1 2 3,u_chan$(index) $(CHECK_PARASITICS_$(call check_channel,$(1)))) \
   u_est $(CHECK_PARASITICS_dpd_estimator)
+flat_constraints = func constraints/alphecca_dpd_func.sdc shift constraints/alphecca_dpd_shift.sdc
 
 check-flat-timing: FORCE
-	@$(call flat_timing,$(CHECK_DIR)/flat/alphecca_dpd.log,alphecca_dpd,$(call check_netlists,alphecca_dpd),$(flat_parasitics),func constraints/alphecca_dpd_func.sdc shift constraints/alphecca_dpd_shift.sdc)
+	@$(call flat_timing,$(CHECK_DIR)/flat/alphecca_dpd.log,alphecca_dpd,$(call check_netlists,alphecca_dpd),$(call flat_parasitics,alphecca_dpd),$(flat_constraints))
+
+check-flat-timing-eco: FORCE
+	@$(call flat_timing,$(CHECK_DIR)/flat/alphecca_dpd_eco.log,alphecca_dpd,$(call check_netlists,alphecca_dpd_eco),$(call flat_parasitics,alphecca_dpd_eco),$(flat_constraints))
 
 check-ir: FORCE
 	@python3 scripts/ir_sum.py --reports build/signoff
+
+check-ir-eco: FORCE
+	@python3 scripts/ir_sum.py --reports build/signoff --partitions dpd_channel_eco dpd_estimator --top alphecca_dpd_eco
 
 # bad inputs: each check must fail on its case with the expected line
 check_cases_dir := $(CHECK_DIR)/cases
@@ -106,3 +131,23 @@ check-cases: $(netlist_cases) tests/cases/checks/dpd_channel_func_600ps.sdc $(CH
 	@$(call expect_fail,ir_top_missing,$(check_cases_dir)/ir_top_missing.log,^FAIL alphecca_dpd: .*is missing)
 	@python3 scripts/ir_sum.py --reports tests/cases/checks/ir/good > $(check_cases_dir)/ir_good.log \
 	  && echo "case ir_good: passed as expected" || { cat $(check_cases_dir)/ir_good.log; exit 1; }
+
+# bad inputs of revision 2: the revision 1 channel in place of the ECO's, a register that no reset
+# reaches (the half-word select of ring reads), the ECO's netlist with a DAC bit inverted, and the
+# base's reports alone
+eco_cases_dir := $(check_cases_dir)/eco
+
+$(eco_cases_dir)/eq_inverted_dac.v: tests/cases/checks/make_cases.py $(CHECK_NETLIST_dpd_channel_eco)
+	python3 tests/cases/checks/make_cases.py netlists --netlist $(CHECK_NETLIST_dpd_channel_eco) --out $(eco_cases_dir)
+
+check-cases-eco: $(eco_cases_dir)/eq_inverted_dac.v $(CHECK_DIR)/cells/done FORCE
+	@($(call reset_xcheck,$(eco_cases_dir)/reset_revision1,dpd_channel,$(CHECK_NETLIST_dpd_channel),$(call check_registers,dpd_channel_eco))) > /dev/null || true
+	@$(call expect_fail,reset_revision1,$(eco_cases_dir)/reset_revision1/check.log,^FAIL inputs: missing register u_profiles)
+	@($(call reset_xcheck,$(eco_cases_dir)/reset_unset_register,dpd_channel,$(CHECK_NETLIST_dpd_channel),--register 'u_registers.ring_half*')) > /dev/null || true
+	@$(call expect_fail,reset_unset_register,$(eco_cases_dir)/reset_unset_register/check.log,^FAIL u_registers.ring_half.*: unknown after edge)
+	@EQ_THREADS=$(CHECK_THREADS) EQ_WORK=$(eco_cases_dir)/eq_inverted_dac sh tools/eqcheck/run.sh dpd_channel_eco \
+	  $(eco_cases_dir)/eq_inverted_dac.v > $(eco_cases_dir)/eq_inverted_dac.log || true
+	@$(call expect_fail,eq_inverted_dac_eco,$(eco_cases_dir)/eq_inverted_dac.log,^FAIL eqcheck dpd_channel_eco: exit 1 )
+	@python3 scripts/ir_sum.py --reports tests/cases/checks/ir/good --partitions dpd_channel_eco dpd_estimator --top alphecca_dpd_eco \
+	  > $(eco_cases_dir)/ir_revision1.log || true
+	@$(call expect_fail,ir_revision1,$(eco_cases_dir)/ir_revision1.log,^FAIL dpd_channel_eco: .*is missing)

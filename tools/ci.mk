@@ -1,23 +1,26 @@
 # continuous integration: `make ci`, the test command that README names
 
 CI_LEVELS := dpd_channel dpd_estimator alphecca_dpd
+CI_ECO_LEVELS := dpd_channel_eco alphecca_dpd_eco
 CI_DIR := build/ci
 CI_THREADS ?= 2
 
 # the layout's own faults: unconstrained ends, unmatched constraints, illegal cells, open supplies,
 # unrouted nets, router violations and negative slack, each failing unless signoff/pending lists it
-check_flow = DESIGN=$(1) BLOCKS="$(if $(filter alphecca_dpd,$(1)),$(top_blocks))" laypnr -threads $(THREADS) -exit scripts/check_flow.tcl > build/$(1)/check_flow.log 2>&1; code=$$?; \
-  grep -E '^(PASS|FAIL|OPEN) |passed, |open items' build/$(1)/check_flow.log; \
-  grep -qE '^[0-9]+ passed, ' build/$(1)/check_flow.log || { echo "FAIL check_flow: no closing line"; code=1; }; exit $$code
+# arguments: level, and its build folder where that is not build/LEVEL
+check_flow = BUILD=$(or $(2),build/$(1)) DESIGN=$(1) BLOCKS="$(if $(filter alphecca_dpd,$(1)),$(top_blocks))" \
+  laypnr -threads $(THREADS) -exit scripts/check_flow.tcl > $(or $(2),build/$(1))/check_flow.log 2>&1; code=$$?; \
+  grep -E '^(PASS|FAIL|OPEN) |passed, |open items' $(or $(2),build/$(1))/check_flow.log; \
+  grep -qE '^[0-9]+ passed, ' $(or $(2),build/$(1))/check_flow.log || { echo "FAIL check_flow: no closing line"; code=1; }; exit $$code
 
 # A level whose layout has not yet reached its end is judged as far as it got: a step that needs
 # a missing database passes only where signoff/pending lists ci/LEVEL/flow, and says so.
 flow_listed = grep -q '^ci/$(1)/flow ' signoff/pending && echo "OPEN $(2) $(1): $(3), listed in signoff/pending"
 if_built = if [ -f $(2) ]; then $(3); else $(call flow_listed,$(1),$(4),$(2) is missing); fi
 
-.PHONY: ci ci-model ci-bench ci-flow ci-early ci-check-flow ci-check-flow-cases ci-floorplan ci-eqcheck
+.PHONY: ci ci-model ci-bench ci-flow ci-early ci-check-flow ci-check-flow-cases ci-floorplan ci-eqcheck ci-eco
 
-ci: ci-model ci-bench ci-flow ci-early ci-check-flow ci-check-flow-cases ci-floorplan ci-eqcheck
+ci: ci-model ci-bench ci-flow ci-early ci-check-flow ci-check-flow-cases ci-floorplan ci-eqcheck ci-eco
 
 # reference model: its own checks, and the committed cases against a fresh generation
 ci-model:
@@ -25,7 +28,10 @@ ci-model:
 	python3 -m model.generate --check
 
 # sign-off's function checks on the sources of every level
-ci-bench: $(addprefix ci-signoff-,$(CI_LEVELS))
+ci-bench: $(addprefix ci-signoff-,$(CI_LEVELS) $(CI_ECO_LEVELS))
+
+# revision 2 runs on the patched copy of the sources
+$(addprefix ci-signoff-,$(CI_ECO_LEVELS)): build/eco/src.done
 
 ci-signoff-%: FORCE | $(CI_DIR)/signoff
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff/$* > $(CI_DIR)/signoff-$*.log 2>&1 || { tail -n 30 $(CI_DIR)/signoff-$*.log; false; }
@@ -86,3 +92,21 @@ ci-eqcheck-alphecca_dpd: ci-flow-alphecca_dpd FORCE
 
 $(CI_DIR)/signoff $(CI_DIR)/early:
 	mkdir -p $@
+
+# revision 2: its descriptions against the base's, the channel's ECO through its views with the
+# layout's own faults, the top's hand-off set with it, and equivalence of the ECO's netlist with the
+# patched RTL
+ci-eco: check-eco-descriptions ci-flow-dpd_channel_eco ci-check-flow-dpd_channel_eco ci-flow-alphecca_dpd_eco \
+  ci-eqcheck-dpd_channel_eco
+
+ci-flow-dpd_channel_eco: ci-flow-dpd_channel FORCE
+	$(MAKE) handoff-dpd_channel_eco
+
+ci-check-flow-dpd_channel_eco: ci-flow-dpd_channel_eco FORCE
+	@$(call check_flow,dpd_channel,build/dpd_channel_eco)
+
+ci-flow-alphecca_dpd_eco: ci-flow-alphecca_dpd ci-flow-dpd_channel_eco FORCE
+	$(MAKE) handoff-alphecca_dpd_eco
+
+ci-eqcheck-dpd_channel_eco: ci-flow-dpd_channel_eco FORCE
+	$(MAKE) eqcheck-dpd_channel_eco

@@ -1,7 +1,10 @@
 # testbench builds and runs in Verilator and Poppy
 
 SIM_JOBS ?= 3
-SIM_DIR ?= build/bench
+# REVISION=2 runs the benches on the patched copy of the sources, with its own cases
+REVISION ?= 1
+SIM_SOURCE = $(if $(filter 2,$(REVISION)),build/eco/src/)
+SIM_DIR ?= build/bench$(if $(SIM_SOURCE),/eco)
 SIM_PERIOD_NS ?= 0.709
 SIM_SEED ?= 1
 SIM_RANDOM_SEEDS ?= 1 2 3
@@ -9,10 +12,11 @@ SIM_RANDOM_SEEDS ?= 1 2 3
 VERILATOR ?= verilator
 POPPY ?= poppy
 
-SIM_RTL = rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_MODELS = $(sort $(wildcard tb/models/*.v))
-TOP_BENCH = tb/dpd_bench_pkg.sv tb/passthrough_checker.sv tb/alphecca_dpd_tb.sv
-CHANNEL_BENCH = tb/dpd_channel_tb.sv
+SIM_RTL = $(SIM_SOURCE)rtl/dpd_pkg.sv $(filter-out $(SIM_SOURCE)rtl/dpd_pkg.sv,$(sort $(wildcard $(SIM_SOURCE)rtl/*.sv)))
+SIM_MODELS = $(sort $(wildcard $(SIM_SOURCE)tb/models/*.v))
+TOP_BENCH = $(addprefix $(SIM_SOURCE)tb/,dpd_bench_pkg.sv passthrough_checker.sv alphecca_dpd_tb.sv)
+CHANNEL_BENCH = $(SIM_SOURCE)tb/dpd_channel_tb.sv
+SIM_CASES = $(if $(SIM_SOURCE),+cases=$(SIM_SOURCE)tests/cases/$(1))
 
 # runs, named after their case unless TOP_TEST_run says otherwise
 TOP_RUNS ?= top_workload top_resets reset_values top_hops top_ring top_overrun top_iteration top_rounding top_corners \
@@ -20,7 +24,7 @@ TOP_RUNS ?= top_workload top_resets reset_values top_hops top_ring top_overrun t
 CHANNEL_RUNS ?= ch_workload ch_datapath ch_nco ch_coefficients ch_ring ch_collision ch_readback ch_reset
 TOP_TEST_top_packets_backpressure = top_packets
 TOP_ARGS_top_packets_backpressure = +backpressure
-top_test = +test=$(or $(TOP_TEST_$(1)),$(1)) $(TOP_ARGS_$(1))
+top_test = +test=$(or $(TOP_TEST_$(1)),$(1)) $(TOP_ARGS_$(1)) $(call SIM_CASES,top)
 
 # unique start values so that +verilator+rand+reset+2 gives random start states
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS) \
@@ -68,7 +72,7 @@ sim-top-%: $(SIM_DIR)/top/bench FORCE
 	@log=$(SIM_DIR)/top/$*.log; $< $(call top_test,$*) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; $(SIM_VERDICT)
 
 sim-channel-%: $(SIM_DIR)/channel/bench FORCE
-	@log=$(SIM_DIR)/channel/$*.log; $< +test=$* +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; $(SIM_VERDICT)
+	@log=$(SIM_DIR)/channel/$*.log; $< +test=$* $(call SIM_CASES,channel) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; $(SIM_VERDICT)
 
 sim-random-top-%: $(SIM_DIR)/top/bench FORCE
 	@mkdir -p $(SIM_DIR)/top/random; log=$(SIM_DIR)/top/random/$*.log; \
@@ -78,7 +82,7 @@ sim-random-top-%: $(SIM_DIR)/top/bench FORCE
 
 sim-random-channel-%: $(SIM_DIR)/channel/bench FORCE
 	@mkdir -p $(SIM_DIR)/channel/random; log=$(SIM_DIR)/channel/random/$*.log; \
-	  $< +test=$(basename $*) +verilator+rand+reset+2 +verilator+seed+$(subst .,,$(suffix $*)) \
+	  $< +test=$(basename $*) $(call SIM_CASES,channel) +verilator+rand+reset+2 +verilator+seed+$(subst .,,$(suffix $*)) \
 	  +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  $(SIM_VERDICT)
 
@@ -92,7 +96,7 @@ fourstate-top-%: FORCE
 fourstate-channel-%: FORCE
 	@mkdir -p $(SIM_DIR)/fourstate/channel; log=$(SIM_DIR)/fourstate/channel/$*.log; \
 	  $(POPPY) sim $(POPPY_FLAGS) --top dpd_channel_tb $(SIM_RTL) $(SIM_MODELS) $(CHANNEL_BENCH) \
-	  +test=$* +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  +test=$* $(call SIM_CASES,channel) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  $(SIM_VERDICT)
 
 fourstate-random-top-%: FORCE
@@ -106,7 +110,7 @@ fourstate-random-channel-%: FORCE
 	@mkdir -p $(SIM_DIR)/fourstate/channel/random; log=$(SIM_DIR)/fourstate/channel/random/$*.log; \
 	  $(POPPY) sim $(POPPY_FLAGS) --two-state=random:$(subst .,,$(suffix $*)) --two-state-module dpd_channel \
 	  --top dpd_channel_tb $(SIM_RTL) $(SIM_MODELS) $(CHANNEL_BENCH) \
-	  +test=$(basename $*) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  +test=$(basename $*) $(call SIM_CASES,channel) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  $(SIM_VERDICT)
 
 FORCE:

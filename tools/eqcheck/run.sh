@@ -18,6 +18,8 @@ verdict() {
 for input in "$netlist" "$stages" "designs/$level.json"; do
   [ -e "$input" ] || verdict FAIL "missing $input"
 done
+# a revision's level keeps its base module name
+top=$(jq -r .top "designs/$level.json")
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder
 work=$(realpath -m "${EQ_WORK:-build/checks/eq/$level}")
@@ -36,8 +38,8 @@ done
 libraries="$libraries --lib $platform/fakeram_256x64.lib"
 listed="$listed'$platform/fakeram_256x64.lib'"
 boxes=""
-[ "$level" = alphecca_dpd ] && boxes="--blackbox dpd_channel --blackbox dpd_estimator"
-gatesyn ref --top "$level" $libraries $boxes --remove-port scan_out -o "$work/in/ref.v" \
+[ "$top" = alphecca_dpd ] && boxes="--blackbox dpd_channel --blackbox dpd_estimator"
+gatesyn ref --top "$top" $libraries $boxes --remove-port scan_out -o "$work/in/ref.v" \
   --findings "$work/in/ref.findings" $(jq -r '.files[]' "designs/$level.json") > "$work/ref.log" 2>&1 \
   || verdict FAIL "no reference ($work/ref.log)"
 
@@ -45,11 +47,11 @@ gatesyn ref --top "$level" $libraries $boxes --remove-port scan_out -o "$work/in
 golden_x=free
 grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" && golden_x=dont_care
 
-python3 tools/eqcheck/netlist_copy.py "$netlist" "$work/in/net.v" "$level" scan_out || verdict FAIL "no copy of $netlist"
+python3 tools/eqcheck/netlist_copy.py "$netlist" "$work/in/net.v" "$top" scan_out || verdict FAIL "no copy of $netlist"
 cp -r "$stages" "$work/in/stages"
 
 clocks=$(jq -r '[.clocks[].port | "'"'"'" + . + "'"'"'"] | join(", ")' "designs/$level.json")
-sed -e "s|@TOP@|$level|" -e "s|@LIBERTY@|$listed|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@CLOCKS@|$clocks|" \
+sed -e "s|@TOP@|$top|" -e "s|@LIBERTY@|$listed|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@CLOCKS@|$clocks|" \
   -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" tools/eqcheck/job.yaml.in > "$work/job.yaml"
 # The scan lock-up latches have no partner in the RTL, and the pulse rule refuses them (exit 2).
 # The rule is off at every level; glitches and crossings are judged by sign-off.
