@@ -81,7 +81,7 @@
       "+test=top_packets +cases=build/eco/src/tests/cases/top",
       "+test=top_resets +cases=build/eco/src/tests/cases/top",
       "+test=top_ring +cases=build/eco/src/tests/cases/top",
-      "+test=top_workload +cases=build/eco/src/tests/cases/top",
+      "+test=top_continuous_workload +cases=build/eco/src/tests/cases/top",
       "+test=top_packets +backpressure +cases=build/eco/src/tests/cases/top",
       "+test=top_test_mode +cases=build/eco/src/tests/cases/top"
     ]

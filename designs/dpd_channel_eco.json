@@ -51,7 +51,10 @@
       "+test=ch_ring +cases=build/eco/src/tests/cases/channel",
       "+test=ch_collision +cases=build/eco/src/tests/cases/channel",
       "+test=ch_readback +cases=build/eco/src/tests/cases/channel",
-      "+test=ch_reset +cases=build/eco/src/tests/cases/channel"
+      "+test=ch_reset +cases=build/eco/src/tests/cases/channel",
+      "+test=ch_continuous +cases=build/eco/src/tests/cases/channel",
+      "+test=ch_prof_ctrl +cases=build/eco/src/tests/cases/channel",
+      "+test=ch_continuous_reset +cases=build/eco/src/tests/cases/channel"
     ]
   },
   "spec": "doc/interface.rst",

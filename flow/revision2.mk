@@ -4,30 +4,30 @@ eco_channel := build/dpd_channel_eco
 eco_top := build/alphecca_dpd_eco
 
 # descriptions of revision 2
-# The designs are the base ones on the patched copy of the sources. A configuration keeps its own
+# The designs are the patched copy's own, with their paths moved onto that copy. A configuration keeps its own
 # head (files, frozen start, the ECO's goals) and takes the base's from its first mode on, so that
 # modes, port budgets, scan, exceptions and feed points stay those of the base.
 eco_design = jq --arg source $(eco_source) --arg spec doc/interface.rst \
   'def patched: if test("^(rtl|tb|tests|model)/") then $$source + "/" + . else . end; \
   .files |= map(patched) | .bench.files |= map(patched) | .bench.data |= map(patched) | .model |= patched \
-  | .spec = $$spec | .bench.data[0] as $$cases | .bench.plusargs |= map(. + " +cases=" + $$cases)' designs/$(1).json
+  | .spec = $$spec | .bench.data[0] as $$cases | .bench.plusargs |= map(. + " +cases=" + $$cases)' $(eco_source)/designs/$(1).json
 eco_config = { sed '/^\# from signoff\/$(1)\.toml/q' signoff/$(1)_eco.toml; sed -n '/^\[\[mode\]\]/,$$p' signoff/$(1).toml \
   | sed -e 's|build/dpd_channel/views/|build/dpd_channel_eco/views/|g' \
   -e '/^name = "dpd_channel"$$/a report = "build/signoff/dpd_channel_eco/report.json"'; }
 
 .PHONY: eco-descriptions check-eco-descriptions
 
-eco-descriptions:
+eco-descriptions: build/eco/src.done
 	$(foreach level,dpd_channel alphecca_dpd,$(call eco_design,$(level)) > designs/$(level)_eco.json.new \
 	  && mv designs/$(level)_eco.json.new designs/$(level)_eco.json &&) true
 	$(foreach level,dpd_channel alphecca_dpd,$(call eco_config,$(level)) > signoff/$(level)_eco.toml.new \
 	  && mv signoff/$(level)_eco.toml.new signoff/$(level)_eco.toml &&) true
 
-check-eco-descriptions:
+check-eco-descriptions: build/eco/src.done
 	@status=0; \
 	$(foreach level,dpd_channel alphecca_dpd, \
 	  if $(call eco_design,$(level)) | cmp -s - designs/$(level)_eco.json; then echo "PASS designs/$(level)_eco.json"; \
-	  else echo "FAIL designs/$(level)_eco.json: not the base description on $(eco_source), make eco-descriptions"; status=1; fi; \
+	  else echo "FAIL designs/$(level)_eco.json: not the patched description on $(eco_source), make eco-descriptions"; status=1; fi; \
 	  if $(call eco_config,$(level)) | cmp -s - signoff/$(level)_eco.toml; then echo "PASS signoff/$(level)_eco.toml"; \
 	  else echo "FAIL signoff/$(level)_eco.toml: differs from signoff/$(level).toml after its head, make eco-descriptions"; status=1; fi;) \
 	exit $$status
