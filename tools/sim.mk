@@ -22,6 +22,12 @@ SIM_CASES = $(if $(SIM_SOURCE),+cases=$(SIM_SOURCE)tests/cases/$(1))
 TOP_RUNS ?= top_workload top_resets reset_values top_hops top_ring top_overrun top_iteration top_rounding top_corners \
   top_packets top_packets_backpressure top_test_mode
 CHANNEL_RUNS ?= ch_workload ch_datapath ch_nco ch_coefficients ch_ring ch_collision ch_readback ch_reset
+# revision 2 adds its own runs
+ifeq ($(REVISION),2)
+CHANNEL_RUNS += ch_continuous ch_prof_ctrl ch_continuous_reset
+TOP_RUNS += top_continuous_workload
+endif
+
 TOP_TEST_top_packets_backpressure = top_packets
 TOP_ARGS_top_packets_backpressure = +backpressure
 top_test = +test=$(or $(TOP_TEST_$(1)),$(1)) $(TOP_ARGS_$(1)) $(call SIM_CASES,top)
