@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time from the
-requirements and the plan alone, by working concrete cases through it. Every
-fault below was shown with its failing case, and every fix is part of the
-specification. The last column names the testbench run or the check that
+The plan was reviewed twice before design work, and revision 2 once before
+its layout work, each time from the requirements and the plan alone, by
+working concrete cases through it. Every fault below was shown with its
+failing case, and every fix is part of the specification. The last column names the testbench run or the check that
 shows the fault is gone.
 
 First review
@@ -201,6 +201,88 @@ fault of the plan.
      - EST_STEP holds a second-order step in bits [3:0] and a third-order step
        in bits [7:4]
      - the reference model's convergence study, top_iteration
+
+Review of revision 2
+--------------------
+
+The continuous-phase change was reviewed before its layout work, from the
+requirements, the specification and the patch alone. Its cases were worked
+cycle by cycle and run on a slice of the patched channel against the
+reference model. Rows without a fault record what was worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - PROF_CTRL_p written and a hop to p at port times t+4 to t+7 after the
+       write's acceptance at edge t. The bit reaches its flop at t+5 and the
+       registered phase-load term sees it from t+6, as specified.
+     - no fault
+     - none
+     - ch_prof_ctrl (hops at e to e+3 after the write reaches the channel,
+       setting and clearing), top_continuous_workload (t+4 to t+7 on every
+       channel)
+   * - E2
+     - Hops in consecutive cycles in every order of continuous and plain, to
+       the same and to different profiles. The later hop starts from the
+       state that the earlier loaded.
+     - no fault
+     - none
+     - ch_continuous
+   * - E3
+     - Reset in mid-traffic with hops and a PROF_CTRL write during it. The
+       bits and the phase-load term clear with the hop register.
+     - no fault
+     - none
+     - ch_continuous_reset, reset_values, four-state reset check on the
+       revision 2 netlists
+   * - E4
+     - hop_strobe and hop_profile now pass a 4:1 select and a gate before
+       the phase-load register (about 104 ps at SS), while the interface
+       stated that every partition input goes straight into a register.
+     - low
+     - the interface names the path and holds it to the hop budget
+     - sign-off slack and port budgets of dpd_channel_eco
+   * - E5
+     - The channel-port timing table had no PROF_CTRL row, so a channel
+       bench would read the profile rule of e+28 for it.
+     - low
+     - row added: hops at e+2 or later use the new bit
+     - ch_prof_ctrl
+   * - E6
+     - The model's revision defaulted silently, so a case file did not say
+       which revision it was made for. With revision 1 the model matched
+       the unpatched model on five random seeds.
+     - low
+     - every generated case names the model's revision
+     - case freshness check of the patched copy
+   * - E7
+     - A continuous hop to the running profile clears the remainder, so the
+       phase afterwards lags the phase without the hop. The exact phase
+       formula of the plan then counts from the hop word.
+     - note
+     - stated in the interface and the plan
+     - ch_continuous (continuous hop to the running profile)
+   * - E8
+     - The model calls a continuous hop within 28 edges of a start-phase
+       write unspecified, although the start phase is not used by such a
+       hop.
+     - note
+     - none, the model stays on the safe side of the specification
+     - not covered, cases avoid the window
+   * - E9
+     - Resynthesizing even a small slice moved over 250 cells, against the
+       300 that an ECO may add or move.
+     - high
+     - the ECO copies only logic without an equal in the base netlist, and
+       the phase multiplexers keep their cells
+     - frozen table and ECO size goal of dpd_channel_eco
 
 Checked and found inside their limits
 -------------------------------------
