@@ -10,8 +10,8 @@ gds = "build/dpd_channel_eco/final.gds"
 [frozen]
 start = "build/dpd_channel/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_profiles.g_profile*.profile_continuous*", "load_start*"]
-reason = "the continuous-phase bit of each profile and the registered phase load select are new registers, which join existing clock leaves"
+except = ["u_profiles.g_profile*.profile_continuous*", "load_start*", "spare_*"]
+reason = "the continuous-phase bit of each profile and the registered phase load select are new registers, which join existing clock leaves; load_start is a spare flop renamed, so the spare's own name leaves the tree"
 
 # size of the ECO
 [[goal]]
