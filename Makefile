@@ -3,6 +3,17 @@ LEVELS := dpd_channel dpd_estimator
 # command lines of synthesis, layout and equivalence
 include tools/flow.mk
 
+# Thread counts of the signed-off layouts. Synthesis and layout repeat exactly only at the same
+# count, so each level's stages run at its own, whatever THREADS the command line gives.
+LEVEL_THREADS_dpd_channel := 7
+LEVEL_THREADS_dpd_estimator := 7
+LEVEL_THREADS_alphecca_dpd := 8
+LEVEL_THREADS_dpd_channel_eco := 6
+LEVEL_THREADS_alphecca_dpd_eco := 8
+other_threads := $(or $(THREADS),4)
+override THREADS = $(or $(LEVEL_THREADS_$(word 2,$(subst /, ,$@))),$(other_threads))
+export THREADS
+
 # project checks and continuous integration
 -include tools/checks.mk
 -include tools/sim.mk
