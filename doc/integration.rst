@@ -5,14 +5,74 @@ Alphecca-DPD is delivered as one hard block, alphecca_dpd, in ASAP7, for a
 4T4R transceiver. It drives four DACs at 5.64 GS/s each from four complex
 baseband streams, adapts its predistortion from one feedback receiver, and
 carries the receive path's 512-bit bus from its south edge to its north edge.
-Two revisions are delivered, the base revision and the revision with
-continuous-phase hops, with the same outline, pins and views.
+Two revisions are delivered, revision 1 (the base) and revision 2, which adds
+continuous-phase hops. Both have the same outline, pins, supply straps and
+views, and the chip can take either without other change.
+
+Revisions
+---------
+
+Revision 2 changes only the channel partition, by a functional ECO on its
+signed-off layout. Each channel gains the continuous-phase bit of its four hop
+profiles (PROF_CTRL_p[0], read/write) and one register that selects the phase
+load of a hop. The estimator and the top's own layout are those of revision 1,
+and the four channel copies remain one layout. The ECO keeps the channel's
+ports, pins, outline and clock tree, and its new registers join existing clock
+leaves and scan chains, so the scan chain count and pins are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Revision 1
+     - Revision 2
+   * - PROF_CTRL_p[0]
+     - reserved, reads 0
+     - continuous phase, read/write, reset to 0
+   * - dpd_channel GDS, Liberty, netlist, SPEF
+     - build/dpd_channel/
+     - build/dpd_channel_eco/ (new layout, new timing)
+   * - dpd_channel LEF
+     - build/dpd_channel/views/
+     - equal in outline, pins and obstructions
+   * - alphecca_dpd GDS
+     - build/alphecca_dpd/views/
+     - build/alphecca_dpd_eco/views/ (the ECO channel merged in)
+   * - alphecca_dpd Liberty
+     - build/alphecca_dpd/views/
+     - build/alphecca_dpd_eco/views/ (timed with the ECO channel)
+   * - alphecca_dpd LEF, netlist, SPEF, SDC
+     - build/alphecca_dpd/views/
+     - the same files
+   * - dpd_estimator views
+     - build/dpd_estimator/views/
+     - the same files
+   * - scan chain lengths
+     - as in the scan definition of revision 1
+     - five more flops on the channel's chains in each copy
+
+What the chip must provide
+--------------------------
+
+* clk_tx at 1.41 GHz and clk_rx at 1.2 GHz, asynchronous to each other, both
+  at 100 MHz in scan shift, balanced against the insertion delays that the
+  Liberty views state.
+* rst_tx_n and rst_rx_n low for at least 32 clk_tx and 4 clk_rx cycles.
+* test_mode and scan_en held at 0 in functional mode.
+* M8 crossings of every M7 supply strap, with a via at each crossing, at a
+  pitch of 14.4 um or less along each strap, the first within 2.4 um of the
+  south edge.
+* A supply whose own drop above M7 leaves the block its 2% per rail. The
+  block takes 1.2% in a partition plus 0.8% in the top.
+* Port timing as in the top's constraints below, with each pin driven and
+  loaded as a BUFx2_ASAP7_75t_R with 5 fF.
 
 Outline and pins
 ----------------
 
-The outline is a 1.6:1 rectangle with its wide side north, about 448 x 280 um
-in the first estimate. Its final size is not yet measured. The block
+The outline is a 1.6:1 rectangle with its wide side north, 448.304 x 280.190
+um. The block
 routes on M1 to M7, with its supply pins on M7, and leaves M8 and above to the
 chip.
 
@@ -72,6 +132,61 @@ jog.
 The port names, widths, formats and budgets are given in the interface
 document. Budgets count from the mean arrival of the block's own clock at its
 registers. The pins are driven and loaded as a BUFx2_ASAP7_75t_R with 5 fF.
+
+Port budgets
+------------
+
+The top's constraints give the chip's share of each path at the top pins.
+Each partition was closed against the budgets at its own pins below, which
+add the top's port buffers and wires to the top pin's figure, or give the top
+0.4 of the period where a partition port meets a register of the top. Both
+revisions use the same budgets. Times are maximum delays in ps, counted from
+the mean clock arrival at the registers, and every minimum is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Ports
+     - Top pin
+     - Partition pin
+     - Path at the top
+   * - smp_data, smp_valid (A)
+     - in 285
+     - in 350
+     - port buffer and north-band wire, 65 ps
+   * - hop_strobe, hop_profile (A)
+     - in 320
+     - in 385
+     - port buffer and north-band wire, 65 ps
+   * - dac_data (A)
+     - out 355
+     - out 385
+     - port buffer and south-band wire, 30 ps
+   * - fb_data, fb_valid, fb_trigger (B)
+     - in 320
+     - in 385
+     - port buffer and east-strip wire, 65 ps
+   * - cfg_in, cfg_out (top only)
+     - in 390, out 390
+     -
+     - the packet decoder's registers
+   * - rxp_in, rxp_out (top only)
+     - in 375, out 375 (clk_rx)
+     -
+     - the pass-through's two stages
+   * - reg_req, est, rb, reg_rsp, rst_n (A, B)
+     -
+     - in or out 283.6
+     - a register of the top, which takes 0.4 of the period
+   * - scan_in, scan_out, scan_en, test_mode in functional mode (A, B)
+     - 71 (clk_tx), 83 (clk_rx)
+     - 283.6
+     - the chains run straight from the top pins
+   * - every port in scan shift
+     - 4,000
+     - 4,000
+     - 0.4 of the 100 MHz period
 
 Clocks and resets
 -----------------
