@@ -49,7 +49,7 @@ leaves and scan chains, so the scan chain count and pins are unchanged.
      - build/dpd_estimator/views/
      - the same files
    * - scan chain lengths
-     - as in the scan definition of revision 1
+     - as traced in revision 1's netlists
      - five more flops on the channel's chains in each copy
 
 What the chip must provide
@@ -274,7 +274,9 @@ functional mode test_mode and scan_en must be held at 0.
      - clk_rx
      - top clk_rx flops
 
-The chain lengths are written with the scan definition of each revision.
+No scan definition file is delivered. The chains are traced from each
+revision's netlists, as the scan shift check of ``make checks`` and ``make
+checks-eco`` does, and the order within a chain follows placement.
 
 Hand-off views
 --------------

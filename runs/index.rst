@@ -191,6 +191,33 @@ each run that decided something.
      - none
      - 0
      - 1,884 um^2, 14,144 cells
+   * - top, M8 crossing pitch trials 9.6 to 19.2 um (IR only)
+     - d891b50
+     - sign-off ir
+     -
+     -
+     -
+     -
+     -
+     - VSS 0.629 to 0.797% of 0.8%, 14.4 um chosen
+   * - A, revision 2 ECO on the signed-off channel
+     - c75e069
+     - SIGNOFF PASS
+     - +13.8
+     - 0
+     - +9.3
+     - none
+     - 0
+     - 107 cells added or moved, 61,080 cells
+   * - top, revision 2 (base layout, ECO channel views)
+     - 4869d1f
+     - SIGNOFF PASS
+     - +6.2
+     - 0
+     - +9.7
+     - none
+     - 0
+     - 1,884 um^2, 14,144 cells
 
 Records
 -------
@@ -205,3 +232,5 @@ Records
    partition_signoff
    top_signoff
    top_closure
+   top_loose_ends
+   channel_eco
