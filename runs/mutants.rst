@@ -56,3 +56,17 @@ Survivors left
    * - top: feedback ring's second-retry branch
      - unreachable, because an iteration reads only a frozen ring and keeps
        it frozen until its last read
+   * - estimator: square's low partial product, bit 8 stuck at 1
+     - the other partial products and the rounding constant are multiples of
+       2^9, so bits 8 to 0 of the sum are that product's own and carry
+       nothing into bits 15 and up, the only ones kept (an evaluation of the
+       RTL expression for every 16-bit sample showed no change)
+   * - estimator: cube's low partial product, bit 5 stuck at 1
+     - the other partial products and the rounding constant are multiples of
+       2^8, so bits 7 to 0 of the sum are that product's own and carry
+       nothing into bits 15 and up (an evaluation of the RTL expression for
+       every pair of 16-bit operands showed no change)
+
+Revision 2 was drawn the same way on the patched copy. Its channel run left the
+same three channel survivors as revision 1, and its top run the feedback
+ring's retry branch, with the same reasons.
