@@ -241,7 +241,8 @@ IR figure assumes.
    * - static IR drop inside the block, fed at those crossings
      - 2.0% of the supply at most (1.2% in a partition plus 0.8% in the top)
    * - power in the sustained workload
-     - not yet measured
+     - 214.7 mW (revision 1), 214.8 mW (revision 2), an estimate because the
+       SRAM views are typical only (release 1.0 run)
 
 The block's IR figure covers the drop from the crossings to every cell. The
 drop in the chip's own grid above M7 comes on top of it.

@@ -218,6 +218,15 @@ each run that decided something.
      - none
      - 0
      - 1,884 um^2, 14,144 cells
+   * - every level of both revisions, release 1.0 from a fresh clone
+     - 79ad644
+     - SIGNOFF PASS (all five, release bars)
+     - +6.2 (top)
+     - 0
+     - +9.3 (A)
+     - none
+     - 0
+     - 322,253 and 322,573 cells
 
 Records
 -------
@@ -234,3 +243,4 @@ Records
    top_closure
    top_loose_ends
    channel_eco
+   release
