@@ -140,3 +140,9 @@ Not run
 No whole sign-off was run. The top's slack and electrical checks were not
 rerun on the signed-off layout, since it did not change. The partitions' IR
 figures are those of their whole runs against the former 1.4%.
+
+The release 1.0 run (runs/release.rst) later judged the same layouts under
+the new limits: the top at 0.592% and 0.653% against 0.8%, the partitions at
+0.874% and 0.794% (channel) and 0.541% and 0.627% (estimator) against 1.2%,
+with setup +6.2 ps and hold +9.7 ps at the top and an SLVT share of 26.0% as
+before.
