@@ -822,7 +822,8 @@ column gives the outlines as built and signed off.
      - 31.56 um, 36.10 um
    * - total cells as placed
      - 338,000
-     - 4 x 61,000 + 64,109 + 12,356 = 320,465 after routing
+     - 4 x 61,000 + 64,109 + 14,144 = 322,253 after routing (revision 2:
+       4 x 61,080 + 64,109 + 14,144 = 322,573)
 
 The size target is the requirements' estimate of about 340,000 cells as
 placed (A about 68,000, B about 49,000, the top about 17,000), and the last
