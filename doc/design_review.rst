@@ -284,6 +284,33 @@ reference model. Rows without a fault record what was worked through.
        the phase multiplexers keep their cells
      - frozen table and ECO size goal of dpd_channel_eco
 
+Known weaknesses
+----------------
+
+The row below was found after the reviews and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The interface fixes the timing of a channel ring read, but not the
+       edge at which the feedback ring writes a word, nor the edge at which
+       an FB_RING or FB_STATUS read samples that ring. The reference model
+       therefore takes the feedback ring's write delay as a choice of the
+       design, from 1 to 6 cycles. An FB_RING read whose header is accepted
+       at edge t may or may not see the words of port times t to t+4, so its
+       value there is not checked.
+     - low
+     - none. The window stays unspecified, and the model only writes cases
+       whose values agree for every write delay.
+     - not covered, cases avoid the window
+
 Checked and found inside their limits
 -------------------------------------
 

@@ -335,6 +335,15 @@ def ring(taps):
 
     # wrap with overrun, a short gap in the feedback valid, then freeze
     s.feedback_gap(armed + 700, armed + 703)
+
+    # single reads of channel 2's ring at its capture point after the wrap: the word written one
+    # edge before the read reaches the SRAM, its own word written at that edge, the next word and
+    # an older word of the bank being written (a header accepted at t sees port times up to t-2)
+    s.at(armed + 1030)
+    for offset, half in ((-3, 0), (-2, 1), (-1, 0), (-6, 1)):
+        address = (s.cursor + offset - armed) % 1024
+        s.read(2, reg.ring_register(address, half))
+
     s.trigger(armed + 1200 - 8)
     oldest = 1201 % 1024
     s.at(armed + 1230)
@@ -356,9 +365,12 @@ def ring(taps):
     return finish(s, taps, {"tests": "ring arm, partial capture and freeze on all rings, register "
                                      "reads colliding with capture writes, re-arm in the port time "
                                      "of a trigger (arm wins), register reads of every ring while "
-                                     "it captures, wrap, count saturation, overrun, clear while "
-                                     "frozen, feedback valid gap, the oldest word of every bank "
-                                     "of every ring after a wrap"})
+                                     "it captures, single reads of a channel ring at its capture "
+                                     "point after the wrap (the word written an edge before, its "
+                                     "own word, the next word and a word of the bank being written), "
+                                     "wrap, count saturation, overrun, clear while frozen, feedback "
+                                     "valid gap, the oldest word of every bank of every ring after "
+                                     "a wrap"})
 
 
 @case("top_overrun")

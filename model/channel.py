@@ -39,7 +39,6 @@ class ChannelOutputs:
     dac: Optional[int]
     rsp: Optional[int]
     rb: Optional[int]
-    ring: bool = False
     settled: bool = True
 
 
@@ -60,7 +59,6 @@ class ChannelModel:
         self.edge = -1
         self.reset_pending = None
         self.unknown_words = set()
-        self.ring_responses = set()
         self.unsettled = {0}
         self.last_hop = None
         self.nco = NcoLoop()
@@ -119,10 +117,8 @@ class ChannelModel:
         self.edge += 1
         c = self.edge
         outputs = ChannelOutputs(self.dac_out.pop(c, None), self.rsp_out.pop(c, None),
-                                 self.rb_out.pop(c, None), c in self.ring_responses,
-                                 c not in self.unsettled)
+                                 self.rb_out.pop(c, None), c not in self.unsettled)
         self.unsettled.discard(c)
-        self.ring_responses.discard(c)
 
         in_reset = self.reset_pending
         if inputs.rst_n is None:
@@ -213,7 +209,6 @@ class ChannelModel:
                 self.schedule(self.rb_out, c + 2, word)
             else:
                 self.schedule(self.rsp_out, c + 2, (word >> (32 * half)) & 0xFFFF_FFFF)
-                self.ring_responses.add(c + 2)
         if c in self.status_reads:
             self.status_reads.pop(c)
             self.schedule(self.rsp_out, c + 2, self.ring.status())

@@ -5,9 +5,6 @@ from .channel import ChannelModel
 from .timing import VARIANTS, with_proposed_ring_delay
 from .top import TopModel
 
-# the specification bounds a ring word read from below only
-RING_READ_SLACK = 16
-
 
 def variants(fixed_ring_delay=False):
     if fixed_ring_delay:
@@ -83,7 +80,6 @@ def run_channel(taps, lines, fixed_ring_delay=False):
         if len(values) != 1:
             raise Ambiguous(f"register response {k} depends on timing: {sorted(values)}")
         edges = [edge for edge, _ in items]
-        latest = max(edges) + (RING_READ_SLACK if traces[0][edges[0]].ring else 0)
-        responses.append("%04x%04x%08x" % (min(edges), latest, items[0][1]))
+        responses.append("%04x%04x%08x" % (min(edges), max(edges), items[0][1]))
     stim = [channel_stim_line(inputs) for inputs in lines]
     return stim, expect, responses, traces[0]
