@@ -248,6 +248,24 @@ class Netlist:
             else:
                 self.loads[port].append(("port", port))
 
+    # unused cells: every input on a tie cell's output and no output loaded
+    def spares(self):
+        found = set()
+        for name, inst in self.instances.items():
+            if inst["kind"] not in ("logic", "state"):
+                continue
+            inputs = self.library.inputs(inst["master"])
+            if not inputs:
+                continue
+            tied = all(pin in inst["pins"] and self.drivers.get(inst["pins"][pin], ("port",))[0] != "port"
+                       and self.instances[self.drivers[inst["pins"][pin]][0]]["master"].startswith("TIE")
+                       for pin in inputs)
+            loaded = any(pin in inst["pins"] and (self.loads.get(inst["pins"][pin]) or inst["pins"][pin] in self.ports)
+                         for pin in self.library.outputs(inst["master"]))
+            if tied and not loaded:
+                found.add(name)
+        return found
+
     def odb_name(self, name):
         if self.escaped.get(name):
             return name.replace("[", "\\[").replace("]", "\\]")
@@ -363,6 +381,7 @@ def read_def_places(path):
 class Patch:
     def __init__(self, base, new, library, places, substitute, log):
         self.base = base
+        self.base_spares = base.spares()
         self.new = new
         self.library = library
         self.places = places
@@ -649,7 +668,7 @@ class Patch:
                 continue
             inst = driver[0]
             source = self.base.instances[inst]
-            if source["kind"] != "logic" or inst.startswith("spare_"):
+            if source["kind"] != "logic" or inst in self.base_spares:
                 continue
             outputs = [source["pins"][pin] for pin in self.library.outputs(source["master"]) if pin in source["pins"]]
             if any(loads.get(output, 0) > 0 or output in self.base.ports for output in outputs):
@@ -800,10 +819,7 @@ def write_tcl(patch, dead, merged, renames, arguments, log):
                 position[item] = (sum(x for x, _ in others) / len(others), sum(y for _, y in others) / len(others))
 
     # spare cells of the same function close by take the place of new cells
-    spares = {}
-    for name, inst in base.instances.items():
-        if name.startswith("spare_") and inst["kind"] in ("logic", "state") and name not in dead:
-            spares[name] = inst
+    spares = {name: base.instances[name] for name in sorted(patch.base_spares) if name not in dead}
     used = {}
     for item in sorted(movable, key=lambda item: item[1]):
         kind, name = item

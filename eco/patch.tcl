@@ -78,5 +78,17 @@ set handle [open $build/patch.rpt w]
 puts $handle $line
 close $handle
 
+# the base's spares, less those that the patch used, stay as they were
+set handle [open $base_build/spares.txt]
+set kept {}
+foreach line [split [string trim [read $handle]] \n] {
+  if {[lindex $line 0] ni $eco_spares} { lappend kept $line }
+}
+close $handle
+set handle [open $build/spares.txt w]
+puts $handle [join $kept \n]
+close $handle
+spare_check patched
+
 save_stage patched
 write_verilog $build/patched.v

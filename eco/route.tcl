@@ -114,6 +114,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0} {
   read_spef $build/eco_after.spef
 }
 file copy -force $build/eco_route_drc.rpt $build/eco_drc.rpt
+spare_check eco
 report_stage eco
 source eco/loop_report.tcl
 report_loop $build/loop_after.rpt

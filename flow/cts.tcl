@@ -82,5 +82,6 @@ check_placement
 trim_slvt $slvt_limit $slvt_spare [expr {$setup_margin / 2.0}]
 
 estimate_parasitics -placement
+spare_check cts
 report_stage cts
 save_stage cts

@@ -24,8 +24,15 @@ set nco_size 24
 set scan_chains {clk_tx 8 0}
 set scan_exclude {}
 
-# spare cells beside the NCO loop
-set spare_groups 20
+# spare cells
+# A group in each tile of the grid that holds logic, and a row of the loop's own below the NCO loop.
+set spare_pitch 24
+set spare_reach 26
+set spare_reach_margin 3
+set spare_tile_share 0.05
+set spare_mix {INVx1 INVx1 BUFx2 NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33 AND2x2 OR2x2 AOI21xp5 OAI21xp5 AOI22xp5 OAI22xp5 XOR2xp5 XNOR2xp5 MAJIxp5 FAx1 SDFHx1 SDFHx1}
+set spare_loop_groups 20
+set spare_loop_mix {NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33 INVx1 INVx1 XOR2xp5 XNOR2xp5 AOI22xp5 OAI21xp5 AO21x1 MAJIxp5 BUFx2 SDFHx1 SDFHx1}
 
 # threshold mix: SLVT held under the specification's 28% of the cells
 set slvt_limit 0.26

@@ -20,8 +20,13 @@ set feedback_band 43.2
 set scan_chains {clk_tx 8 0}
 set scan_exclude {}
 
-# no spare cells
-set spare_groups 0
+# spare cells, a group in each tile of the grid that holds logic
+set spare_pitch 24
+set spare_reach 26
+set spare_reach_margin 3
+set spare_tile_share 0.05
+set spare_mix {INVx1 INVx1 BUFx2 NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33 AND2x2 OR2x2 AOI21xp5 OAI21xp5 AOI22xp5 OAI22xp5 XOR2xp5 XNOR2xp5 MAJIxp5 FAx1 SDFHx1 SDFHx1}
+set spare_loop_groups 0
 
 # threshold mix: SLVT held under the specification's 28% of the cells
 set slvt_limit 0.26

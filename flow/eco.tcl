@@ -36,6 +36,7 @@ puts "eco: $marker_count router markers, [llength $marked] cells beside them"
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "eco: no extraction ($message), routed database kept as it stands"
   file copy -force $build/route_drc.rpt $build/eco_drc.rpt
+  spare_check eco
   save_stage eco
   exit
 }
@@ -153,6 +154,7 @@ if {[info exists eco_unpad_ports]} {
 if {!$mend_timing && !$mend_electrical && $marker_count == 0 && ![llength $unpad] && ![llength $unbuffered]} {
   puts "eco: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, nothing to mend"
   file copy -force $build/route_drc.rpt $build/eco_drc.rpt
+  spare_check eco
   save_stage eco
   exit
 }
@@ -259,4 +261,5 @@ read_spef $build/eco_after.spef
 report_stage eco
 lassign [electrical_count] slew_count cap_count
 puts "eco: $slew_count slew and $cap_count capacitance violations left"
+spare_check eco
 save_stage eco

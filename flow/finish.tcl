@@ -18,6 +18,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   read_spef $build/final.spef
 }
 trim_slvt $slvt_limit $slvt_spare 0.0
+spare_check final
 report_stage final
 
 save_stage final

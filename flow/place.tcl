@@ -29,7 +29,6 @@ set_placement_padding -global -right $place_padding
 # first placement, for the scan order
 global_placement -density $place_density -routability_driven
 scan_stitch
-if {$spare_groups > 0} { source flow/spares.tcl }
 
 # timing-driven placement
 global_placement -incremental -timing_driven -routability_driven -density $place_density
@@ -39,13 +38,23 @@ hook POST_GLOBAL_PLACE_TCL
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-detailed_placement
+
+# spare groups among the logic as it now stands, port buffers included, legalized with it
+source flow/spares.tcl
 
 # setup repair at both corners
 estimate_parasitics -placement
 repair_setup $setup_margin
 detailed_placement
 check_placement
+spare_reach $spare_reach
+spare_record
+
+# spares' share of the free core, which adds to the starting utilization
+set spare_area 0.0
+foreach inst [spare_cells] { set spare_area [expr {$spare_area + [[$inst getMaster] getArea]}] }
+set dbu [$block getDbUnitsPerMicron]
+puts "spares: [format %.1f [expr {$spare_area / $dbu / $dbu}]] um^2, [format %.2f [expr {100.0 * $spare_area / $free}]]% of the free core"
 
 estimate_parasitics -placement
 report_stage placed

@@ -57,4 +57,5 @@ if {[detailed_route_num_drvs] == 0} {
 } else {
   puts "route: repair on extracted wires skipped, [detailed_route_num_drvs] violations left"
 }
+spare_check routed
 save_stage routed

@@ -63,9 +63,11 @@ proc repair_hold {margin} {
 proc trim_slvt {limit spare keep} {
   set logic 0
   set fast {}
+  set spares [dict create]
+  foreach inst [spare_cells] { dict set spares [$inst getName] 1 }
   foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
-    if {[regexp {^(TAPCELL|FILLER|DECAP|fakeram)} $master]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP|fakeram)} $master] || [dict exists $spares [get_full_name $inst]]} continue
     incr logic
     if {[string match *_SL $master]} { lappend fast $inst }
   }
@@ -115,17 +117,19 @@ proc report_stage {stage} {
   report_design_area >> $report
   report_cell_usage >> $report
 
-  # threshold mix over the logic cells, taps and fill aside
+  # threshold mix over the logic cells, taps, fill and spares aside
+  set spares [dict create]
+  foreach inst [spare_cells] { dict set spares $inst 1 }
   set cells 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master] || [dict exists $spares $inst]} continue
     incr cells
     if {[string match *_SL $master]} { incr slvt }
   }
   set share [format %.1f [expr {100.0 * $slvt / $cells}]]
-  set line "$stage: setup [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.1f [sta::worst_slack -min]] cells $cells slvt $share%"
+  set line "$stage: setup [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.1f [sta::worst_slack -min]] cells $cells spares [dict size $spares] slvt $share%"
   set handle [open $report a]
   puts $handle $line
   close $handle
@@ -144,3 +148,124 @@ proc hook {name} {
   }
 }
 
+
+# spare cells, by what they are: every input tied, no output loaded, and the tie cells that feed
+# only such cells
+proc spare_cells {} {
+  set spares [dict create]
+  set ties {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    if {[string match TIE* $master]} {
+      lappend ties $inst
+      continue
+    }
+    set inputs 0
+    set spare 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        incr inputs
+        if {$net eq "NULL"} { set spare 0; break }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} { set spare 0; break }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set spare 0; break }
+      }
+    }
+    if {$spare && $inputs > 0} { dict set spares $inst 1 }
+  }
+  foreach tie $ties {
+    set loads 0
+    set only_spares 1
+    foreach iterm [$tie getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      if {[llength [$net getBTerms]] > 0} { set only_spares 0 }
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $tie} continue
+        incr loads
+        if {![dict exists $spares [$load getInst]]} { set only_spares 0 }
+      }
+    }
+    if {$loads > 0 && $only_spares} { dict set spares $tie 1 }
+  }
+  return [dict keys $spares]
+}
+
+# the spares as placed, written once and compared at each later stage
+proc spare_record {} {
+  global build
+  set lines {}
+  foreach inst [spare_cells] {
+    lappend lines "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]]"
+  }
+  set handle [open $build/spares.txt w]
+  puts $handle [join [lsort $lines] \n]
+  close $handle
+  puts "spares: [llength $lines] recorded"
+}
+
+proc spare_check {stage} {
+  global build
+  set handle [open $build/spares.txt]
+  set recorded [dict create]
+  foreach line [split [string trim [read $handle]] \n] {
+    dict set recorded [lindex $line 0] [lrange $line 1 end]
+  }
+  close $handle
+  set found [dict create]
+  set faults {}
+  foreach inst [spare_cells] {
+    set name [$inst getName]
+    dict set found $name 1
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $recorded $name]} {
+      lappend faults "$name is new"
+    } elseif {[dict get $recorded $name] ne $now} {
+      lappend faults "$name changed from [dict get $recorded $name] to $now"
+    } elseif {![$inst isDoNotTouch]} {
+      lappend faults "$name lost dont_touch"
+    }
+  }
+  dict for {name entry} $recorded {
+    if {![dict exists $found $name]} { lappend faults "$name is gone" }
+  }
+  if {[llength $faults]} {
+    error "spares at $stage: [llength $faults] faults, [join [lrange $faults 0 4] {; }]"
+  }
+  puts "spares at $stage: [dict size $found] as recorded"
+}
+
+# every logic cell within reach of a spare group, one tie cell marking each group
+proc spare_reach {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
+  set spares [dict create]
+  foreach inst [spare_cells] {
+    dict set spares $inst 1
+    if {[string match TIELO* [[$inst getMaster] getName]]} { lappend groups [$inst getLocation] }
+  }
+  set worst 0
+  set beyond {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $spares $inst] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest 1e18
+    foreach point $groups {
+      set gap [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$gap < $nearest} { set nearest $gap }
+    }
+    set nearest [expr {$nearest / double($dbu)}]
+    if {$nearest > $worst} { set worst $nearest }
+    if {$nearest > $reach} { lappend beyond "[$inst getName] at [format %.1f [expr {$x / double($dbu)}]] [format %.1f [expr {$y / double($dbu)}]]" }
+  }
+  puts "spares: [llength $groups] groups, farthest logic cell [format %.1f $worst] um from a group, reach $reach um"
+  if {[llength $beyond]} {
+    foreach cell [lrange [lsort -dictionary -index end-1 $beyond] 0 end] { puts "spares: beyond reach $cell" }
+    error "spares: [llength $beyond] cells beyond $reach um of a group, such as [join [lrange $beyond 0 2] {, }]"
+  }
+}
