@@ -840,6 +840,42 @@ samples 45%, hop, reset, clock and scan 8%, the register bus 23%, and the
 estimator's and read-back ports 24%. The NCO loop's region stands under the
 hop pins at 49% of that edge.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries groups of spare cells, so that a late fix can be made in
+metal. A fix is allowed about 100 ps at SS, one seventh of the clock period:
+one spare gate (about 25 ps) and its wire out and back. At SS an RVT gate of
+x0.5 to x1 drive loses about 2.9 ps for each micron of such a detour (measured
+in the timer on a BUFx2, NAND2xp5 and INVx1 chain with 0.173 fF/um of wire),
+so a group must lie within 26 um, Manhattan, of every cell it serves.
+
+The core is cut into tiles of at most 24 um on a side in the partitions, whose
+corners then lie at most 22.7 um from the tile's middle, and each tile that
+holds logic gets a group at its middle, or beside the keep-out that covers the
+middle. Logic still beyond 23 um (26 um less 3 um for the cells that
+legalization and repair move later) gets further groups at the median of the
+cells out of reach. Placement then checks that every logic cell lies within
+26 um of a group, and fails otherwise.
+
+The partitions' group follows their logic, which is arithmetic: two inverters,
+a buffer, two NAND2, two NOR2, AND2, OR2, AOI21, OAI21, AOI22, OAI22, XOR2,
+XNOR2, an inverting majority gate, a full adder and two scan flops (SDFHx1,
+the only flop type there), with a tie cell, about 1% of the cells. The top's
+group holds an inverter, a buffer, NAND2, NOR2, AND2, a scan flop and an
+asynchronous-reset flop (DFFASRHQNx1, as in its reset synchronizers), with a
+low and a high tie cell. The channel keeps its row of 20 groups below the NCO
+loop for the loop's own fixes.
+
+Spare flops have their clock pin tied with their other inputs, so they load no
+clock leaf and draw no clock power. On a leaf from the start each would cost
+about 1.7 uW at 1.41 GHz (clock pin and internal energy of an SDFHx1 at TT),
+about 0.2 mW in each channel. A fix puts a spare flop on the nearest leaf and
+into the nearest chain link of that leaf, which a grid of 26 um always has
+within reach. Spares are found by what they are (every input on a tie cell,
+no output loaded), carry dont_touch, are locked once legalized, and each later
+stage compares them with the list written at placement.
+
 Pins per edge
 ~~~~~~~~~~~~~
 
