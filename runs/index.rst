@@ -244,3 +244,4 @@ Records
    top_loose_ends
    channel_eco
    release
+   spares
