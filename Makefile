@@ -29,7 +29,7 @@ export THREADS
 -include flow/revision2.mk
 
 .SECONDEXPANSION:
-.PHONY: all views signoff release FORCE
+.PHONY: all views signoff release pictures FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -142,6 +142,16 @@ finish-%: build/%/final.odb ;
 gds-%: build/%/final.gds ;
 views-%: build/%/views.done ;
 handoff-%: build/%/handoff.done ;
+
+# layout pictures in runs/, drawn by OpenROAD's viewer without a window: the top at 720 pixels
+# with the partitions' abstracts, each partition at 240
+image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$(1)/final.def IMAGE_PNG=runs/$(1).png IMAGE_WIDTH=$(2) \
+  IMAGE_LEFS="$(3)" openroad -gui -no_splash -exit scripts/layout_image.tcl > build/$(1)/image.log 2>&1
+pictures: views
+	$(call image,dpd_channel,240,)
+	$(call image,dpd_estimator,240,)
+	$(call image,alphecca_dpd,720,$(foreach level,$(LEVELS),build/$(level)/views/$(level).lef))
+	grep -h "spare groups" build/dpd_channel/image.log build/dpd_estimator/image.log build/alphecca_dpd/image.log
 
 # constraints and taps of a placed level
 early-%: build/%/placed.odb

@@ -736,12 +736,18 @@ the DAC and rxp_in port buffers.
    +-----------------------------------------------------------+
     south edge: dac, rxp_in, clk_rx          west edge: resets, scan
 
+The decoder's registers are held in a region of the north band beside the cfg
+pins, three times their area and half the band's free height, since its input
+ports leave under half the clk_tx period to the wire and the decode. The
+decoder's gates and every other cell keep out of the region.
+
 Channels between partitions are plain routing channels of at most 10 um. The
 partitions keep their signal pins on the north and south edges (the estimator
 also on its east edge for fb), never on an edge that faces a neighbour. Within
 a channel the four SRAMs stand in a column on the east side with their pins
 (left edge, M4) facing the logic. The NCO loop sits compactly near the hop pins
-at the north edge, with spare cells for the later revision placed beside it.
+at the north edge, with a row of spare cells for the later revision beside it
+(see Spare cells).
 
 Signal routing uses M1 to M6 inside the partitions and M1 to M7 at the top. M7
 is vertical, so the top crosses the partitions only from north to south, which
@@ -850,13 +856,31 @@ x0.5 to x1 drive loses about 2.9 ps for each micron of such a detour (measured
 in the timer on a BUFx2, NAND2xp5 and INVx1 chain with 0.173 fF/um of wire),
 so a group must lie within 26 um, Manhattan, of every cell it serves.
 
-The core is cut into tiles of at most 24 um on a side in the partitions, whose
-corners then lie at most 22.7 um from the tile's middle, and each tile that
-holds logic gets a group at its middle, or beside the keep-out that covers the
-middle. Logic still beyond 23 um (26 um less 3 um for the cells that
-legalization and repair move later) gets further groups at the median of the
-cells out of reach. Placement then checks that every logic cell lies within
-26 um of a group, and fails otherwise.
+Groups are planned on the placement as setup repair leaves it, legalized, and
+must reach every logic cell within 23 um: 26 um less 3 um for the cells that
+the tree and the later repairs move. The partitions' core is cut into tiles of
+at most 24 um on a side (21.6 to 23.0 x 22.3 um as the outlines divide), whose
+corners then lie within 23 um of the tile's middle, and each tile that holds
+logic gets a group at its middle, or beside the keep-out that covers the
+middle. The top's logic lies in the margins between the partitions' row and
+the core's edge: the south band (11.1 um tall), the north band (16.7 um) and
+the west and east strips (30.5 and 35.0 um wide). Each margin is cut into
+lanes across it and tiles along it, so that a tile's half width and half
+height add up to 23 um at most, with the fewest tiles: 34.3 x 11.1 um in the
+south band, 27.9 x 16.7 um in the north band and two lanes of 15.2 and
+17.5 um by 27.8 um in the strips, 65 tiles in all. Every top tile that holds
+logic gets a group. Logic still beyond 23 um gets further groups at the median
+of the cells out of reach. Placement then checks that every logic cell lies
+within 26 um of a group, and fails otherwise.
+
+The share of cells follows from the reach. In the partitions a group of 20
+cells in every tile is about 1% of the logic (0.9 to 1.5%, the channel's NCO
+row included). The top's 11,600 logic cells are spread thin over about
+31,000 um^2 of margins, a quarter of the partitions' density, so the reach
+alone asks for about 50 groups, and even its smaller group of 9 cells comes
+to about 3.4% of the top's cells. The reach is kept there rather than the
+share, since a late fix at the top (a port, the register bus, a reset) is as
+likely as anywhere else.
 
 The partitions' group follows their logic, which is arithmetic: two inverters,
 a buffer, two NAND2, two NOR2, AND2, OR2, AOI21, OAI21, AOI22, OAI22, XOR2,

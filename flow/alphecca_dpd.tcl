@@ -40,12 +40,12 @@ set scan_chains {clk_tx 4 40 clk_rx 2 44}
 set scan_exclude {}
 
 # spare cells
-# The top's logic lies in bands at most 18 um tall, so a group at a band's middle reaches 9 um
-# across it and the tiles can stretch to 34 um along it within the same reach.
-set spare_pitch 34
+# The top's logic lies in the bands around the partitions, which are tiled band by band so that
+# a tile's half width and half height add up to the planned reach.
+set spare_bands 1
 set spare_reach 26
 set spare_reach_margin 3
-set spare_tile_share 0.05
+set spare_tile_share 0.0
 set spare_mix {INVx1 BUFx2 NAND2xp5 NOR2xp33 AND2x2 SDFHx1 DFFASRHQNx1}
 set spare_loop_groups 0
 

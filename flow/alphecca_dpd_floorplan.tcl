@@ -284,6 +284,39 @@ foreach name {rst_rx_n scan_in[44] scan_out[44]} {
     set y [expr {$y + 0.192}]
 }
 
+# configuration decoder
+# The decoder's registers stand in the north band beside the cfg pins. Its input ports leave
+# under half the clk_tx period to the wire and the decode, and a first global placement pulled
+# by the reset and scan pins on the west edge once put them 160 um west of the cfg pins, which
+# missed setup by 38 ps after the tree. Only the decoder's named registers join the region; its
+# gates, the port buffers and all other cells keep out of it, so it takes the lower half of the
+# band below the pass-through strip, at three times the registers' area, centred on the pins.
+set decoder_cells {}
+set decoder_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match {u_decoder.*} [$inst getName]]} {
+        lappend decoder_cells $inst
+        set decoder_area [expr {$decoder_area + [[$inst getMaster] getArea] / 1e6}]
+    }
+}
+set cfg_xs {}
+foreach port [$block getBTerms] {
+    if {[string match {cfg_*} [$port getName]]} {
+        set box [$port getBBox]
+        lappend cfg_xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    }
+}
+set cfg_x [expr {[tcl::mathop::+ {*}$cfg_xs] / [llength $cfg_xs]}]
+set decoder_low [expr {$partition_y + $partition_height + $sram_halo}]
+set decoder_high [expr {$decoder_low + ($die_height - $core_margin - $strip - $decoder_low) / 2.0}]
+set decoder_width [expr {3.0 * $decoder_area / ($decoder_high - $decoder_low)}]
+set region [odb::dbRegion_create $block cfg_decoder]
+odb::dbBox_create $region {*}[lmap value [list [expr {$cfg_x - $decoder_width / 2}] $decoder_low [expr {$cfg_x + $decoder_width / 2}] $decoder_high] { ord::microns_to_dbu $value }]
+set group [odb::dbGroup_create $region cfg_decoder]
+foreach inst $decoder_cells { $group addInst $inst }
+puts [format "floorplan: %d decoder registers (%.1f um^2) in %.1f x %.1f um at x %.1f" [llength $decoder_cells] $decoder_area \
+    $decoder_width [expr {$decoder_high - $decoder_low}] $cfg_x]
+
 # every port placed
 foreach port [$block getBTerms] {
     if {[$port getSigType] in {POWER GROUND}} continue

@@ -26,6 +26,7 @@ set scan_exclude {}
 
 # spare cells
 # A group in each tile of the grid that holds logic, and a row of the loop's own below the NCO loop.
+set spare_bands 0
 set spare_pitch 24
 set spare_reach 26
 set spare_reach_margin 3

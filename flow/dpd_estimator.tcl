@@ -21,6 +21,7 @@ set scan_chains {clk_tx 8 0}
 set scan_exclude {}
 
 # spare cells, a group in each tile of the grid that holds logic
+set spare_bands 0
 set spare_pitch 24
 set spare_reach 26
 set spare_reach_margin 3

@@ -39,13 +39,12 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-# spare groups among the logic as it now stands, port buffers included, legalized with it
-source flow/spares.tcl
-
 # setup repair at both corners
 estimate_parasitics -placement
 repair_setup $setup_margin
-detailed_placement
+
+# spare groups among the logic as repair left it, port buffers included, legalized with it
+source flow/spares.tcl
 check_placement
 spare_reach $spare_reach
 spare_record

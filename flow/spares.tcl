@@ -94,52 +94,122 @@ if {$spare_loop_groups > 0} {
   puts "spares: $loop_cells cells in $spare_loop_groups groups below the NCO loop"
 }
 
-# logic as placed
+# logic as legalized (repair leaves new buffers where the timer put them, over macros too), the
+# same cells that the reach check after placement takes: all but macros, taps, fill and spares
+detailed_placement
+set placed_spares [dict create]
+foreach inst [spare_cells] { dict set placed_spares $inst 1 }
 set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$inst isFixed] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} continue
+  if {[$master isBlock] || [dict exists $placed_spares $inst] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   lappend logic [$inst getLocation]
 }
 
 # grid groups
-# The core is cut into tiles of at most spare_pitch on a side, and each tile that holds logic
-# gets one group at its middle, or beside the keep-out that covers the middle. Tiles that hold
-# only a few cells are left to the groups beside the keep-outs below.
+# A level whose logic lies in bands around its blocks (spare_bands 1, the top) is tiled band by
+# band: the margins between the blocks' hull and the core's edge are each cut into tiles whose
+# half width and half height add up to no more than the planned reach, so that a group at a
+# tile's middle reaches every corner of it. Other levels cut the whole core into square tiles of
+# at most spare_pitch on a side.
 set core [$block getCoreArea]
-set core_x [$core xMin]
-set core_y [$core yMin]
-set columns [expr {int(ceil(([$core xMax] - $core_x) / double($spare_pitch * $dbu)))}]
-set rows [expr {int(ceil(([$core yMax] - $core_y) / double($spare_pitch * $dbu)))}]
-set tile_width [expr {([$core xMax] - $core_x) / double($columns)}]
-set tile_height [expr {([$core yMax] - $core_y) / double($rows)}]
+set plan_reach [expr {($spare_reach - $spare_reach_margin) * $dbu}]
+set tile_boxes {}
+if {$spare_bands} {
+  set hull {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set edges [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    if {$hull eq ""} {
+      set hull $edges
+    } else {
+      lassign $hull a b c d
+      lassign $edges e f g h
+      set hull [list [expr {min($a, $e)}] [expr {min($b, $f)}] [expr {max($c, $g)}] [expr {max($d, $h)}]]
+    }
+  }
+  lassign $hull hull_x0 hull_y0 hull_x1 hull_y1
+  set margins [list \
+    [list [$core xMin] [$core yMin] [$core xMax] $hull_y0] \
+    [list [$core xMin] $hull_y1 [$core xMax] [$core yMax]] \
+    [list [$core xMin] $hull_y0 $hull_x0 $hull_y1] \
+    [list $hull_x1 $hull_y0 [$core xMax] $hull_y1]]
+  foreach margin $margins {
+    lassign $margin x0 y0 x1 y1
+    set width [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    if {$width <= 0 || $height <= 0} continue
+    set across [expr {min($width, $height)}]
+    set along [expr {max($width, $height)}]
+    # lanes across the band and tiles along it, fewest tiles whose corners stay within reach
+    set best ""
+    for {set lanes 1} {$lanes <= 8} {incr lanes} {
+      set side [expr {$across / double($lanes)}]
+      if {$side >= $plan_reach} continue
+      set count [expr {int(ceil($along / (2.0 * $plan_reach - $side)))}]
+      if {$best eq "" || $lanes * $count < [lindex $best 0] * [lindex $best 1]} {
+        set best [list $lanes $count]
+      }
+    }
+    lassign $best lanes count
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      for {set step 0} {$step < $count} {incr step} {
+        if {$width >= $height} {
+          set box [list [expr {$x0 + $step * $width / double($count)}] [expr {$y0 + $lane * $height / double($lanes)}] \
+                        [expr {$x0 + ($step + 1) * $width / double($count)}] [expr {$y0 + ($lane + 1) * $height / double($lanes)}]]
+        } else {
+          set box [list [expr {$x0 + $lane * $width / double($lanes)}] [expr {$y0 + $step * $height / double($count)}] \
+                        [expr {$x0 + ($lane + 1) * $width / double($lanes)}] [expr {$y0 + ($step + 1) * $height / double($count)}]]
+        }
+        lappend tile_boxes $box
+      }
+    }
+  }
+} else {
+  set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / double($spare_pitch * $dbu)))}]
+  set rows [expr {int(ceil(([$core yMax] - [$core yMin]) / double($spare_pitch * $dbu)))}]
+  set tile_width [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+  set tile_height [expr {([$core yMax] - [$core yMin]) / double($rows)}]
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {[$core xMin] + $column * $tile_width}]
+      set y [expr {[$core yMin] + $row * $tile_height}]
+      lappend tile_boxes [list $x $y [expr {$x + $tile_width}] [expr {$y + $tile_height}]]
+    }
+  }
+}
 set tiles [dict create]
 foreach point $logic {
   lassign $point x y
-  set column [expr {min($columns - 1, int(($x - $core_x) / $tile_width))}]
-  set row [expr {min($rows - 1, int(($y - $core_y) / $tile_height))}]
-  dict incr tiles "$column $row"
+  set index 0
+  foreach box $tile_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      dict incr tiles $index
+      break
+    }
+    incr index
+  }
 }
-set tile_floor [expr {$spare_tile_share * [llength $logic] / double($columns * $rows)}]
+set tile_floor [expr {$spare_tile_share * [llength $logic] / double([llength $tile_boxes])}]
 set created 0
 set grid_groups 0
-dict for {tile count} $tiles {
+dict for {index count} $tiles {
   if {$count < $tile_floor} continue
-  lassign $tile column row
-  set x [expr {round($core_x + ($column + 0.5) * $tile_width)}]
-  set y [expr {round($core_y + ($row + 0.5) * $tile_height)}]
-  lassign [clear_of_keepouts $x $y] x y
-  incr created [llength [spare_group spare_c${column}r${row} $spare_mix $x $y]]
+  lassign [lindex $tile_boxes $index] x0 y0 x1 y1
+  lassign [clear_of_keepouts [expr {round(($x0 + $x1) / 2)}] [expr {round(($y0 + $y1) / 2)}]] x y
+  incr created [llength [spare_group spare_t$index $spare_mix $x $y]]
   lappend spare_points [list $x $y]
   incr grid_groups
 }
-puts "spares: $created cells in $grid_groups grid groups, tiles of [format %.2f [expr {$tile_width / $dbu}]] x [format %.2f [expr {$tile_height / $dbu}]] um, [llength $logic] logic cells"
+set sizes [lsort -unique [lmap box $tile_boxes { format "%.1f x %.1f" [expr {([lindex $box 2] - [lindex $box 0]) / $dbu}] [expr {([lindex $box 3] - [lindex $box 1]) / $dbu}] }]]
+puts "spares: $created cells in $grid_groups grid groups of [llength $tile_boxes] tiles ($sizes um), [llength $logic] logic cells"
 
 # Logic out of reach of the grid, beside the keep-outs, gets groups of its own, each at the
 # median of the cells out of reach near the first such cell, until every cell is within the
 # planned reach. The planned reach
 # keeps a margin for the cells that legalization and repair move later.
-set plan_reach [expr {($spare_reach - $spare_reach_margin) * $dbu}]
 set nearest {}
 foreach point $logic {
   lassign $point x y

@@ -509,18 +509,32 @@ def band_utilization(block, halo):
     return cells / (core.dx() * core.dy() - covered)
 
 
-def check_utilization(report, block, settings, targets, start):
+def check_utilization(report, block, settings, targets, start, record):
     placed = utilization(block)
     wanted = targets.get("utilization")
+    # the spares that placement recorded, apart from the logic
+    with open(record) as stream:
+        names = {line.split()[0] for line in stream if line.strip()}
+    core = block.getCoreArea()
+    spares = [inst for inst in block.getInsts() if inst.getName() in names]
+    if len(spares) != len(names):
+        raise ValueError(f"{len(names) - len(spares)} spares of {record} not in the placement")
+    spare_cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares)
     if wanted is None:
-        share = band_utilization(block, round(number(settings, "sram_halo") * 1000))
+        halo = round(number(settings, "sram_halo") * 1000)
+        share = band_utilization(block, halo)
+        without = share * (1 - spare_cells / sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in standard_cells(block)))
         limit = number(settings, "place_utilization_max")
         report.line("utilization", share <= limit,
-                    f"{100 * share:.1f}% of the core outside the partitions and their keep-outs ({100 * placed:.1f}% with them), at most {100 * limit:.0f}%")
+                    f"{100 * share:.1f}% of the core outside the partitions and their keep-outs ({100 * without:.2f}% without "
+                    f"{len(spares)} spare cells, {100 * placed:.1f}% with the partitions), at most {100 * limit:.0f}%")
         return
     first = utilization(start)
+    # the specification's starting figure is without spares, which add to it
+    spare_area = spare_cells / (core.dx() * core.dy())
     report.line("utilization", abs(first - wanted) <= 0.01,
-                f"{100 * first:.1f}% at the floorplan against {100 * wanted:.0f}%, {100 * placed:.1f}% once placed")
+                f"{100 * first:.1f}% at the floorplan against {100 * wanted:.0f}%, {100 * (first + spare_area):.1f}% with "
+                f"{len(spares)} spare cells, {100 * placed:.1f}% once placed")
 
 
 def guarded(report, check, *arguments):
@@ -589,7 +603,7 @@ def main():
         checks = [("macros", check_memories, block, macros),
                   ("keepouts", check_keepouts, block, settings, macros),
                   ("pins", check_pins, block, PARTITION_SIDES[level])]
-    checks += [("utilization", check_utilization, block, settings, targets, start),
+    checks += [("utilization", check_utilization, block, settings, targets, start, os.path.join(os.path.dirname(def_file), "spares.txt")),
                ("chains", check_chains, block, targets, level),
                ("layers", check_layers, block, settings, targets),
                ("slvt", check_slvt, block)]

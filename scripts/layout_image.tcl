@@ -38,10 +38,15 @@ foreach control {Layers/* Nets/Signal Nets/Clock Nets/Power Nets/Ground Blockage
   gui::set_display_controls $control visible false
 }
 
-# SRAMs in red, the level's own logic cells in cyan, partitions by name
+# SRAMs in red, the level's own logic cells in cyan, partitions by name, spare cells in yellow
+# with a yellow cross on each group, whose cells would otherwise be a pixel wide at the top
+set groups [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match fakeram* [$master getName]]} {
+  if {[regexp {^(spare_[^_]+)_} [$inst getName] -> group]} {
+    gui::highlight_inst [$inst getName] 1
+    dict lappend groups $group [$inst getLocation]
+  } elseif {[string match fakeram* [$master getName]]} {
     gui::highlight_inst [$inst getName] 4
   } elseif {[$master isBlock]} {
     set box [$inst getBBox]
@@ -52,6 +57,13 @@ foreach inst [$block getInsts] {
     gui::highlight_inst [$inst getName] 2
   }
 }
+
+dict for {group points} $groups {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]) / $dbu}]
+  add_label -position [list $x $y] -anchor center -color yellow -size 10 "+"
+}
+puts "image: [dict size $groups] spare groups"
 
 # the whole die, which the viewer does not fit by itself in a session without a window
 set die [$block getDieArea]
