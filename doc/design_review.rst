@@ -287,7 +287,7 @@ reference model. Rows without a fault record what was worked through.
 Known weaknesses
 ----------------
 
-The row below was found after the reviews and stays open.
+The rows below were found after the reviews and stay open.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +310,17 @@ The row below was found after the reviews and stays open.
      - none. The window stays unspecified, and the model only writes cases
        whose values agree for every write delay.
      - not covered, cases avoid the window
+   * - W2
+     - A late fix at the top that needs a register in the west or east strip.
+       34 of the top's 100 spare flops lie beyond 26 um of a clock leaf buffer
+       (up to 122 um), since the top's registers, and so its leaves, are in
+       the north and south bands. Spare clock pins are tied, so such a flop
+       needs a clock wire longer than the plan's reach.
+     - low
+     - none in release 1.1. The fix takes a flop from a group nearer a leaf,
+       or times the longer clock wire. Putting those flops on a leaf from the
+       start would cost about 1.7 uW each.
+     - the report scripts/spare_leaves.tcl on the final layout
 
 Checked and found inside their limits
 -------------------------------------

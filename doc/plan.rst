@@ -895,8 +895,13 @@ Spare flops have their clock pin tied with their other inputs, so they load no
 clock leaf and draw no clock power. On a leaf from the start each would cost
 about 1.7 uW at 1.41 GHz (clock pin and internal energy of an SDFHx1 at TT),
 about 0.2 mW in each channel. A fix puts a spare flop on the nearest leaf and
-into the nearest chain link of that leaf, which a grid of 26 um always has
-within reach. Spares are found by what they are (every input on a tie cell,
+into the nearest chain link of that leaf. In the partitions every spare flop
+has a leaf buffer within 26 um (at most 13.9 um in the channel and 8.8 um in
+the estimator). At the top, 34 of the 100 spare flops, in the west and east
+strips where the top has no registers, lie beyond 26 um of a leaf buffer (up
+to 122 um): a fix that needs a register there takes one from a group nearer a
+leaf, or adds clock wire that the fix must time. This is a known weakness of
+the top's plan. Spares are found by what they are (every input on a tie cell,
 no output loaded), carry dont_touch, are locked once legalized, and each later
 stage compares them with the list written at placement.
 
