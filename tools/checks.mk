@@ -151,3 +151,14 @@ check-cases-eco: $(eco_cases_dir)/eq_inverted_dac.v $(CHECK_DIR)/cells/done FORC
 	@python3 scripts/ir_sum.py --reports tests/cases/checks/ir/good --partitions dpd_channel_eco dpd_estimator --top alphecca_dpd_eco \
 	  > $(eco_cases_dir)/ir_revision1.log || true
 	@$(call expect_fail,ir_revision1,$(eco_cases_dir)/ir_revision1.log,^FAIL dpd_channel_eco: .*is missing)
+
+# distance from each spare flop to the nearest clock leaf of the final layouts, a report that
+# fails where the script stops
+spare_leaves = out=$$($(1) DESIGN=$(2) laypnr -threads 2 -exit scripts/spare_leaves.tcl 2>&1); code=$$?; \
+  echo "$$out" | grep -E '^spare leaves|^Error'; test $$code -eq 0 && echo "$$out" | grep -q '^spare leaves'
+.PHONY: spare-leaves
+spare-leaves:
+	@$(call spare_leaves,,dpd_channel)
+	@$(call spare_leaves,,dpd_estimator)
+	@$(call spare_leaves,,alphecca_dpd)
+	@$(call spare_leaves,BUILD=build/dpd_channel_eco,dpd_channel)
