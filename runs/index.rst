@@ -227,6 +227,42 @@ each run that decided something.
      - none
      - 0
      - 322,253 and 322,573 cells
+   * - top, first spare grid (224 groups)
+     - 6e3a79a
+     - final, GDS
+     - +14.0
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 13,822 cells, 2,016 spares
+   * - top, band tiles, before the decoder region
+     - working tree before 48ed307
+     - final, GDS
+     - -2.1
+     - -11.6
+     - +10.5
+     - none
+     - 0
+     - 13,003 cells, 450 spares
+   * - every level of both revisions with spares, recorded
+     - 61f0a47 (layouts of 48ed307)
+     - SIGNOFF PASS (all five)
+     - +16.2 (top)
+     - 0
+     - +6.9 (A)
+     - none
+     - 0
+     - 321,577 and 321,889 cells, 4,810 and 4,658 spares
+   * - every level of both revisions, release 1.1 from a fresh clone
+     - ee1ea61
+     - SIGNOFF PASS (all five, release bars, lock judged)
+     - +16.2 (top)
+     - 0
+     - +6.9 (A)
+     - none
+     - 0
+     - 321,577 and 321,889 cells, 4,810 and 4,658 spares
 
 Records
 -------
@@ -245,3 +281,4 @@ Records
    channel_eco
    release
    spares
+   release_1_1
