@@ -322,3 +322,15 @@ route-LEVEL, finish-LEVEL and gds-LEVEL. The top needs the partitions' views,
 so they are built first. The SRAM views are the kit's fakeram_256x64, whose
 Liberty is typical only, so timing and power figures that rest on it are
 estimates.
+
+Each Liberty view is written in a session of its own with only its corner's
+libraries loaded, so that the fast view carries fast clock-to-output times;
+its corner's figures differ as expected (the channel's first clock-to-output
+entry reads 399 ps at SS, 284 ps at TT and 221 ps at FF). The view is written
+from the level's functional constraints without their input driving cells,
+since the top drives the pins itself and a driving cell on the clock pin
+would count into every arc. Before that was so, the views were written with
+the BUFx2 driving cell in place (set_drive could not take it off); a make
+views with the driving cells left out, on the layouts of release 1.1,
+rewrote every level's views byte for byte the same, so this router's model
+writer had not counted the driver into the views of either release.

@@ -16,12 +16,21 @@ foreach block [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}] {
 }
 read_db $build/final.odb
 
+# The top drives this block's pins itself, so the view is written from the
+# functional constraints without their input driving cells: a driving cell on
+# the clock pin would count into every arc of the view. set_drive cannot take
+# a driving cell off a port once the constraints have set one.
 set ::clock_tree_built 1
-source constraints/${design}_func.sdc
+set constraints [open constraints/${design}_func.sdc]
+set kept {}
+foreach line [split [read $constraints] "\n"] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} { lappend kept $line }
+}
+close $constraints
+eval [join $kept "\n"]
 set_propagated_clock [all_clocks]
 
-# the top drives and derates this block itself, and times both modes through one view
-set_drive 0 [all_inputs]
+# the top derates this block itself, and times both modes through one view
 unset_timing_derate
 unset_case_analysis [get_ports {scan_en test_mode}]
 
