@@ -146,11 +146,12 @@ handoff-%: build/%/handoff.done ;
 # layout pictures in runs/, drawn by OpenROAD's viewer without a window: the top at 720 pixels
 # with the partitions' abstracts, each partition at 240
 image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$(1)/final.def IMAGE_PNG=runs/$(1).png IMAGE_WIDTH=$(2) \
-  IMAGE_LEFS="$(3)" openroad -gui -no_splash -exit scripts/layout_image.tcl > build/$(1)/image.log 2>&1
+  IMAGE_LEFS="$(3)" $(if $(4),IMAGE_MARK=$(4)) openroad -gui -no_splash -exit scripts/layout_image.tcl > build/$(1)/image.log 2>&1
 pictures: views
 	$(call image,dpd_channel,240,)
 	$(call image,dpd_estimator,240,)
 	$(call image,alphecca_dpd,720,$(foreach level,$(LEVELS),build/$(level)/views/$(level).lef))
+	$(call image,dpd_channel_eco,240,,build/dpd_channel_eco/patch_cells.txt)
 	grep -h "spare groups" build/dpd_channel/image.log build/dpd_estimator/image.log build/alphecca_dpd/image.log
 
 # constraints and taps of a placed level

@@ -280,9 +280,10 @@ reference model. Rows without a fault record what was worked through.
      - Resynthesizing even a small slice moved over 250 cells, against the
        300 that an ECO may add or move.
      - high
-     - the ECO copies only logic without an equal in the base netlist, and
-       the phase multiplexers keep their cells
-     - frozen table and ECO size goal of dpd_channel_eco
+     - the ECO is mapped by hand onto spare cells found by query, and the
+       phase logic keeps its cells with only its select pins moved
+     - frozen table (placement and base layers) and ECO size goals of
+       dpd_channel_eco
 
 Known weaknesses
 ----------------

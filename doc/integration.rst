@@ -16,9 +16,12 @@ Revision 2 changes only the channel partition, by a functional ECO on its
 signed-off layout. Each channel gains the continuous-phase bit of its four hop
 profiles (PROF_CTRL_p[0], read/write) and one register that selects the phase
 load of a hop. The estimator and the top's own layout are those of revision 1,
-and the four channel copies remain one layout. The ECO keeps the channel's
-ports, pins, outline and clock tree, and its new registers join existing clock
-leaves and scan chains, so the scan chain count and pins are unchanged.
+and the four channel copies remain one layout. The ECO is a metal-only change:
+its cells are spares of the base, so the channel's base layers (every layer up
+to V0, the threshold layers included) are those of revision 1, and only M1 to
+M6 and V1 to V5 differ. It keeps the channel's ports, pins, outline, placement
+and clock tree, and its new registers join existing clock leaves and scan
+chains, so the scan chain count and pins are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +35,7 @@ leaves and scan chains, so the scan chain count and pins are unchanged.
      - continuous phase, read/write, reset to 0
    * - dpd_channel GDS, Liberty, netlist, SPEF
      - build/dpd_channel/
-     - build/dpd_channel_eco/ (new layout, new timing)
+     - build/dpd_channel_eco/ (new metal and vias, new timing)
    * - dpd_channel LEF
      - build/dpd_channel/views/
      - equal in outline, pins and obstructions
@@ -51,6 +54,10 @@ leaves and scan chains, so the scan chain count and pins are unchanged.
    * - scan chain lengths
      - as traced in revision 1's netlists
      - five more flops on the channel's chains in each copy
+   * - names of the new registers in the channel netlist
+     - spare flops, unused
+     - the spare names kept, listed with their registers in
+       build/dpd_channel_eco/aliases.txt
 
 What the chip must provide
 --------------------------

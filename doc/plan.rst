@@ -905,6 +905,24 @@ the top's plan. Spares are found by what they are (every input on a tie cell,
 no output loaded), carry dont_touch, are locked once legalized, and each later
 stage compares them with the list written at placement.
 
+A metal-only change maps its logic onto the functions of the mix and takes
+each cell from a spare by that query, so it keeps the base layers: no cell is
+added, removed, moved or resized, fillers included. A function can stand on
+more than one spare cell. An AND2 is also an AO21 with B on its tie cell, a
+NAND2 an AOI21, OAI21 or MAJI with one input tied, an OR2 or NOR2 an AO21 or
+AOI21 with A1 and A2 joined, and a multiplexer with its output inverted is an
+AOI22 or an OAI22 with the select's polarities swapped. Each cell first goes
+to the nearest spare of its function in the middle of the nets it joins, the
+path with the least margin first, and moves and swaps that shorten the new
+wiring follow. Every path of the change then has its budget from those places
+and the spares' drive, read on placement estimates before routing. A spare
+takes its new function under its own name, since a new instance name counts
+in the frozen check as a cell removed and one added. Registers are spare flops
+whose clock pin joins the nearest leaf of their clock and whose scan pins are
+stitched into the nearest chain link on that leaf. Logic that a change no
+longer needs stays placed: its outputs are disconnected and its inputs tied to
+the group's tie cell in metal, and the same query then finds it as a spare.
+
 Pins per edge
 ~~~~~~~~~~~~~
 

@@ -42,32 +42,39 @@ build/dpd_channel/final.v build/dpd_channel/final.def build/dpd_channel/final.sp
 
 eco_platform = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 eco_liberty = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(eco_platform)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*))
-eco_netlist_patch = python3 eco/netlist_patch.py --new $(eco_build)/synth.v --liberty $(eco_liberty) --ignore-port 'scan_out*'
+# spares that became registers keep their names; the comparison takes them as those registers
+eco_aliases = $$(awk '{printf "--alias %s=%s ", $$1, $$2}' $(eco_build)/aliases.txt)
+eco_verify = python3 eco/netlist_patch.py --new $(eco_build)/synth.v --liberty $(eco_liberty) --ignore-port 'scan_out*'
 
-# patch: the changed logic copied into the signed-off database, spares first, new cells legalized
-# alone; the phase multiplexers keep their cells and take load_start where hop was
-$(eco_build)/patch.stamp: FORCE $(eco_build)/synth.v build/dpd_channel/final.odb build/dpd_channel/final.v build/dpd_channel/final.def build/dpd_channel/final.spef eco/netlist_patch.py eco/patch.tcl eco/loop_report.tcl flow/setup.tcl flow/dpd_channel.tcl constraints/dpd_channel_func.sdc tools/flow.mk
+# patch: the change wired into spares of the signed-off channel, found by query, and the phase
+# registers' select pins moved from hop's trees to load_start's; metal only, no cell added,
+# removed, moved or resized. The patched netlist is then compared with the new one by simulation.
+$(eco_build)/patch.stamp: FORCE $(eco_build)/synth.v build/dpd_channel/final.odb build/dpd_channel/final.v build/dpd_channel/final.def build/dpd_channel/final.spef build/dpd_channel/spares.txt eco/metal_patch.py eco/netlist_patch.py eco/patch.tcl eco/path_report.tcl eco/loop_report.tcl flow/setup.tcl flow/dpd_channel.tcl constraints/dpd_channel_func.sdc tools/flow.mk
 	$(stamp)
 $(eco_build)/patched.odb: $(eco_build)/patch.stamp
-	$(eco_netlist_patch) --base build/dpd_channel/final.v --base-def build/dpd_channel/final.def \
-	  --substitute 'load_start$$_SDFF_PP0_=hop$$_SDFF_PP0_' \
-	  --tcl $(eco_build)/patch_edits.tcl --log $(eco_build)/netlist_patch.log > /dev/null
+	python3 eco/metal_patch.py --base build/dpd_channel/final.v --base-def build/dpd_channel/final.def --liberty $(eco_liberty) \
+	  --tcl $(eco_build)/patch_edits.tcl --log $(eco_build)/metal_patch.log --aliases $(eco_build)/aliases.txt > /dev/null
 	$(call eco_layout,patch)
-	$(eco_netlist_patch) --verify $(eco_build)/patched.v > $(eco_build)/patch_verify.log
+	$(eco_verify) --verify $(eco_build)/patched.v $(eco_aliases) > $(eco_build)/patch_verify.log
 	cat $(eco_build)/patch.rpt
+build/dpd_channel/spares.txt: build/dpd_channel/final.odb ;
 
-# route: the patched nets routed again on the signed-off wires, last misses mended
-$(eco_build)/route.stamp: FORCE $(eco_build)/patched.odb eco/route.tcl eco/loop_report.tcl flow/setup.tcl flow/dpd_channel.tcl constraints/dpd_channel_func.sdc tools/flow.mk
+# route: the patched nets routed again, every other wire held as signed off; no repair
+$(eco_build)/route.stamp: FORCE $(eco_build)/patched.odb eco/route.tcl eco/route_check.tcl eco/rerouted.py eco/path_report.tcl eco/loop_report.tcl flow/setup.tcl flow/dpd_channel.tcl constraints/dpd_channel_func.sdc tools/flow.mk
 	$(stamp)
 $(eco_build)/eco.odb: $(eco_build)/route.stamp
 	$(call eco_layout,route)
+	$(call eco_layout,route_check)
+	python3 eco/rerouted.py --before build/dpd_channel/final.def --after $(eco_build)/eco.def \
+	  --patched $(eco_build)/patch_nets.txt --max-others 0 > $(eco_build)/rerouted.rpt || { cat $(eco_build)/rerouted.rpt; exit 1; }
+	cat $(eco_build)/rerouted.rpt
 
-# finish: the channel's own fill and extraction, on the ECO's folder
-$(eco_build)/finish.stamp: FORCE $(eco_build)/eco.odb flow/finish.tcl flow/setup.tcl flow/dpd_channel.tcl constraints/dpd_channel_func.sdc tools/flow.mk
+# finish: extraction of the ECO, on the base's fillers and thresholds
+$(eco_build)/finish.stamp: FORCE $(eco_build)/eco.odb eco/finish.tcl flow/setup.tcl flow/dpd_channel.tcl constraints/dpd_channel_func.sdc tools/flow.mk
 	$(stamp)
 $(eco_build)/final.odb: $(eco_build)/finish.stamp
-	$(call eco_retarget,BUILD=$(eco_build) $(subst build/dpd_channel/,$(eco_build)/,$(call layout,dpd_channel,finish)))
-	$(eco_netlist_patch) --verify $(eco_build)/final.v > $(eco_build)/final_verify.log
+	$(call eco_layout,finish)
+	$(eco_verify) --verify $(eco_build)/final.v $(eco_aliases) > $(eco_build)/final_verify.log
 $(eco_build)/final.v $(eco_build)/final.def $(eco_build)/final.spef: $(eco_build)/final.odb ;
 
 # stream out; the macro keeps the name dpd_channel
@@ -101,3 +108,10 @@ finish-dpd_channel_eco: $(eco_build)/final.odb
 gds-dpd_channel_eco: $(eco_build)/final.gds
 views-dpd_channel_eco: $(eco_build)/views.done
 handoff-dpd_channel_eco: $(eco_build)/handoff.done
+
+# the masks that revision 2 changes: the base's and revision 2's GDS compared layer by layer
+.PHONY: eco-masks
+eco-masks: build/dpd_channel/final.gds $(eco_build)/final.gds
+	$${PYTHON_EXE:-python3} scripts/gds_layers.py $^ --top dpd_channel --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  > $(eco_build)/masks.rpt
+	tail -n 1 $(eco_build)/masks.rpt

@@ -13,78 +13,88 @@ puts "loop: [llength $loop_registers] registers"
 report_loop $build/loop_before.rpt
 report_stage base_final
 
-# cells as signed off, by id, since a spare register takes a new name
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getId] [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
+# every cell as signed off, fillers and taps too
+proc cell_table {} {
+  set table [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set table [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $table
 }
+set before [cell_table]
+set nets_before [llength [$block getNets]]
 
-remove_fillers
+# spares wired in and base pins moved, nothing else
 source $build/patch_edits.tcl
+
+# the base layers hold: the same cells, by name, of the same master, in the same place
+set after [cell_table]
+set faults {}
+dict for {name entry} $before {
+  if {![dict exists $after $name]} {
+    lappend faults "$name removed"
+  } elseif {[dict get $after $name] ne $entry} {
+    lappend faults "$name changed from $entry to [dict get $after $name]"
+  }
+}
+dict for {name entry} $after {
+  if {![dict exists $before $name]} { lappend faults "$name added" }
+}
+if {[llength $faults]} {
+  error "patch: the base layers changed, [llength $faults] cells: [join [lrange $faults 0 4] {; }]"
+}
 
 # nets that lost every pin
 set emptied 0
 foreach name $eco_touched {
   set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || [$net isSpecial]} continue
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
     incr emptied
   }
 }
-
-# only the new cells move; every other cell is held where it stands
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_added [$inst getName]] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-check_placement
-
-# what changed, as counted against the signed-off cells
-set added 0
-set moved 0
-set resized 0
-set present [dict create]
-foreach inst [$block getInsts] {
-  set id [$inst getId]
-  dict set present $id 1
-  if {![dict exists $before $id]} {
-    incr added
-    continue
-  }
-  lassign [dict get $before $id] name master location
-  if {[[$inst getMaster] getName] ne $master} { incr resized }
-  if {[$inst getLocation] ne $location} { incr moved }
-}
-set removed 0
-dict for {id entry} $before {
-  if {![dict exists $present $id] && ![string match FILLER* [lindex $entry 1]]} { incr removed }
-}
 set nets {}
 foreach name [lsort -unique $eco_touched] {
-  if {[$block findNet $name] ne "NULL"} { lappend nets $name }
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $name }
 }
 set handle [open $build/patch_nets.txt w]
 puts $handle [join $nets \n]
 close $handle
-set line "patch: $added cells added, [llength $eco_spares] spares used, $moved moved, $resized resized, $removed removed, [llength $nets] nets rewired, $emptied emptied nets removed"
+set line "patch: 0 cells added, [llength $eco_spares] spares used, 0 moved, 0 resized, 0 removed,\
+  [llength $eco_rewired] base cells rewired, [llength $nets] nets rewired, $emptied emptied nets removed"
 puts $line
 set handle [open $build/patch.rpt w]
 puts $handle $line
 close $handle
+set handle [open $build/patch_cells.txt w]
+puts $handle [join [lsort -unique [concat $eco_spares $eco_rewired]] \n]
+close $handle
 
-# the base's spares, less those that the patch used, stay as they were
+# the base's spares, less those that the patch took, stay as they were; a tie cell that now holds
+# an unused input of a taken spare serves the patch
 set handle [open $base_build/spares.txt]
 set kept {}
-foreach line [split [string trim [read $handle]] \n] {
-  if {[lindex $line 0] ni $eco_spares} { lappend kept $line }
+set serving 0
+foreach entry [split [string trim [read $handle]] \n] {
+  set name [lindex $entry 0]
+  if {$name in $eco_spares} continue
+  set inst [$block findInst $name]
+  if {[string match TIE* [lindex $entry 1]] && $inst ne "NULL"} {
+    set loads {}
+    foreach iterm [[[lindex [$inst getITerms] [lsearch -exact [lmap i [$inst getITerms] {$i isOutputSignal}] 1]] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads [[$iterm getInst] getName] }
+    }
+    if {[llength [lmap load $loads { if {$load in $eco_spares} { set load } else continue }]]} {
+      incr serving
+      continue
+    }
+  }
+  lappend kept $entry
 }
 close $handle
+puts "patch: $serving tie cells now hold inputs of taken spares"
 set handle [open $build/spares.txt w]
 puts $handle [join $kept \n]
 close $handle
@@ -92,3 +102,10 @@ spare_check patched
 
 save_stage patched
 write_verilog $build/patched.v
+
+# A first read of the change's paths before routing, on placement estimates for every net: the
+# budget that routing is then held to.
+estimate_parasitics -placement
+report_stage patched_estimate
+source eco/path_report.tcl
+report_patch_paths $build/patch_paths.rpt

@@ -41,9 +41,20 @@ foreach control {Layers/* Nets/Signal Nets/Clock Nets/Power Nets/Ground Blockage
 # SRAMs in red, the level's own logic cells in cyan, partitions by name, spare cells in yellow
 # with a yellow cross on each group, whose cells would otherwise be a pixel wide at the top
 set groups [dict create]
+set marked [dict create]
+if {[info exists ::env(IMAGE_MARK)]} {
+  set stream [open $::env(IMAGE_MARK)]
+  foreach name [split [string trim [read $stream]] \n] { dict set marked $name 1 }
+  close $stream
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[regexp {^(spare_[^_]+)_} [$inst getName] -> group]} {
+  if {[dict exists $marked [$inst getName]]} {
+    # cells that a change took or rewired, in magenta with a cross each
+    gui::highlight_inst [$inst getName] 5
+    lassign [$inst getLocation] x y
+    add_label -position [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -anchor center -color magenta -size 8 "x"
+  } elseif {[regexp {^(spare_[^_]+)_} [$inst getName] -> group]} {
     gui::highlight_inst [$inst getName] 1
     dict lappend groups $group [$inst getLocation]
   } elseif {[string match fakeram* [$master getName]]} {

@@ -6,26 +6,33 @@ synth = "build/dpd_channel_eco/synth.v"
 def = "build/dpd_channel_eco/final.def"
 gds = "build/dpd_channel_eco/final.gds"
 
-# the ECO starts from the signed-off base database
+# the ECO starts from the signed-off base database and changes metal alone
 [frozen]
 start = "build/dpd_channel/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_profiles.g_profile*.profile_continuous*", "load_start*", "spare_*"]
-reason = "the continuous-phase bit of each profile and the registered phase load select are new registers, which join existing clock leaves; load_start is a spare flop renamed, so the spare's own name leaves the tree"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+except = ["spare_*"]
+reason = "the continuous-phase bit of each profile and hop_plain are spare flops that keep their names, cells and places; their clock pins join existing leaves, so the clock tree gains them as sinks"
 
-# size of the ECO
+# size of the ECO: metal only, so no cell of the base is added, removed, moved or resized
 [[goal]]
-figure = "eco_cells_added_moved"
-value = "cells_added + cells_moved"
-max = 300
-
-[[goal]]
-figure = "eco_cells_resized"
-value = "cells_resized"
+figure = "eco_cells_added"
+value = "cells_added"
+max = 0
 
 [[goal]]
 figure = "eco_cells_removed"
 value = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "eco_cells_moved"
+value = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "eco_nets_rerouted"
