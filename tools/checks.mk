@@ -18,11 +18,12 @@ CHECK_NETLIST_alphecca_dpd_eco ?= $(CHECK_NETLIST_alphecca_dpd)
 CHECK_PARASITICS_dpd_channel_eco ?= build/dpd_channel_eco/final.spef
 CHECK_PARASITICS_alphecca_dpd_eco ?= $(CHECK_PARASITICS_alphecca_dpd)
 CHECK_STAGES_alphecca_dpd_eco ?= build/alphecca_dpd/synth_stages
-CHECK_REGISTERS_ECO := u_profiles.g_profile*.profile_continuous* load_start*
+# revision 2's new registers are spare flops that keep their names, listed by the patch
+CHECK_REGISTERS_ECO := build/dpd_channel_eco/aliases.txt
 
 check_base = $(patsubst %_eco,%,$(1))
 check_channel = $(if $(filter %_eco,$(1)),dpd_channel_eco,dpd_channel)
-check_registers = $(if $(filter %_eco,$(1)),$(foreach pattern,$(CHECK_REGISTERS_ECO),--register '$(pattern)'))
+check_registers = $(if $(filter %_eco,$(1)),$$(awk '{printf "--register %s ", $$1}' $(CHECK_REGISTERS_ECO)))
 
 # the top is simulated with the partitions' own netlists
 check_netlists = $(CHECK_NETLIST_$(1)) $(if $(filter alphecca_dpd,$(call check_base,$(1))),$(CHECK_NETLIST_$(call check_channel,$(1))) $(CHECK_NETLIST_dpd_estimator))
@@ -77,11 +78,12 @@ check-scan-%: $(CHECK_DIR)/cells/done FORCE
 	@$(call scan_shift,$(CHECK_DIR)/scan/$*,$(call check_base,$*),$(call check_netlists,$*))
 
 check-reset-%: $(CHECK_DIR)/cells/done FORCE
+	@$(if $(filter %_eco,$*),test -s $(CHECK_REGISTERS_ECO) || { echo "FAIL reset $*: $(CHECK_REGISTERS_ECO) is missing"; exit 1; })
 	@$(call reset_xcheck,$(CHECK_DIR)/reset/$*,$(call check_base,$*),$(call check_netlists,$*),$(call check_registers,$*))
 
 # equivalence of the last netlist of the flow with the RTL, in a real folder below build/
 eqcheck-%: FORCE
-	@EQ_THREADS=$(CHECK_THREADS) $(if $(CHECK_STAGES_$*),EQ_STAGES=$(CHECK_STAGES_$*)) sh tools/eqcheck/run.sh $* $(CHECK_NETLIST_$*)
+	@$(if $(filter dpd_channel_eco,$*),EQ_ALIASES=$(CHECK_REGISTERS_ECO)) EQ_THREADS=$(CHECK_THREADS) $(if $(CHECK_STAGES_$*),EQ_STAGES=$(CHECK_STAGES_$*)) sh tools/eqcheck/run.sh $* $(CHECK_NETLIST_$*)
 
 flat_parasitics = . $(CHECK_PARASITICS_$(1)) $(foreach index,0 1 2 3,u_chan$(index) $(CHECK_PARASITICS_$(call check_channel,$(1)))) \
   u_est $(CHECK_PARASITICS_dpd_estimator)
@@ -133,8 +135,9 @@ check-cases: $(netlist_cases) tests/cases/checks/dpd_channel_func_600ps.sdc $(CH
 	  && echo "case ir_good: passed as expected" || { cat $(check_cases_dir)/ir_good.log; exit 1; }
 
 # bad inputs of revision 2: the revision 1 channel in place of the ECO's, a register that no reset
-# reaches (the half-word select of ring reads), the ECO's netlist with a DAC bit inverted, and the
-# base's reports alone
+# reaches (the half-word select of ring reads), the ECO's netlist with a DAC bit inverted, a metal
+# patch held to fewer cells than it takes, the revision 1 netlist against revision 2's synthesis,
+# and the base's reports alone
 eco_cases_dir := $(check_cases_dir)/eco
 
 $(eco_cases_dir)/eq_inverted_dac.v: tests/cases/checks/make_cases.py $(CHECK_NETLIST_dpd_channel_eco)
@@ -142,12 +145,18 @@ $(eco_cases_dir)/eq_inverted_dac.v: tests/cases/checks/make_cases.py $(CHECK_NET
 
 check-cases-eco: $(eco_cases_dir)/eq_inverted_dac.v $(CHECK_DIR)/cells/done FORCE
 	@($(call reset_xcheck,$(eco_cases_dir)/reset_revision1,dpd_channel,$(CHECK_NETLIST_dpd_channel),$(call check_registers,dpd_channel_eco))) > /dev/null || true
-	@$(call expect_fail,reset_revision1,$(eco_cases_dir)/reset_revision1/check.log,^FAIL inputs: missing register u_profiles)
+	@$(call expect_fail,reset_revision1,$(eco_cases_dir)/reset_revision1/check.log,^FAIL inputs: missing register spare_)
 	@($(call reset_xcheck,$(eco_cases_dir)/reset_unset_register,dpd_channel,$(CHECK_NETLIST_dpd_channel),--register 'u_registers.ring_half*')) > /dev/null || true
 	@$(call expect_fail,reset_unset_register,$(eco_cases_dir)/reset_unset_register/check.log,^FAIL u_registers.ring_half.*: unknown after edge)
-	@EQ_THREADS=$(CHECK_THREADS) EQ_WORK=$(eco_cases_dir)/eq_inverted_dac sh tools/eqcheck/run.sh dpd_channel_eco \
+	@EQ_ALIASES=$(CHECK_REGISTERS_ECO) EQ_THREADS=$(CHECK_THREADS) EQ_WORK=$(eco_cases_dir)/eq_inverted_dac sh tools/eqcheck/run.sh dpd_channel_eco \
 	  $(eco_cases_dir)/eq_inverted_dac.v > $(eco_cases_dir)/eq_inverted_dac.log || true
 	@$(call expect_fail,eq_inverted_dac_eco,$(eco_cases_dir)/eq_inverted_dac.log,^FAIL eqcheck dpd_channel_eco: exit 1 )
+	@python3 eco/metal_patch.py --base build/dpd_channel/final.v --base-def build/dpd_channel/final.def --liberty $(eco_liberty) \
+	  --tcl $(eco_cases_dir)/patch_limit.tcl --log $(eco_cases_dir)/patch_limit.txt --aliases $(eco_cases_dir)/patch_limit.aliases \
+	  --limit 50 > $(eco_cases_dir)/patch_limit.log 2>&1 || true
+	@$(call expect_fail,patch_over_limit,$(eco_cases_dir)/patch_limit.log,over the limit of 50)
+	@$(eco_verify) --verify $(CHECK_NETLIST_dpd_channel) > $(eco_cases_dir)/verify_revision1.log 2>&1 || true
+	@$(call expect_fail,verify_revision1,$(eco_cases_dir)/verify_revision1.log,^verify: [0-9]+ endpoints, [1-9][0-9]* missing)
 	@python3 scripts/ir_sum.py --reports tests/cases/checks/ir/good --partitions dpd_channel_eco dpd_estimator --top alphecca_dpd_eco \
 	  > $(eco_cases_dir)/ir_revision1.log || true
 	@$(call expect_fail,ir_revision1,$(eco_cases_dir)/ir_revision1.log,^FAIL dpd_channel_eco: .*is missing)

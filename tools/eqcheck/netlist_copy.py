@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import re
 import sys
 
@@ -29,6 +30,19 @@ def main():
         if count != 1:
             sys.exit(f"{source}: {port} is not an output of {top}")
     text = text[:header.start()] + f"module {top} ({kept});" + body + text[body_end:]
+
+    # spare flops that became registers keep their names in the layout; the proof takes them
+    # under the names of the registers they are
+    aliases = os.environ.get("EQ_ALIASES")
+    if aliases:
+        for line in open(aliases):
+            if not line.strip():
+                continue
+            spare, register = line.split()
+            text, count = re.subn(rf"^(\s*\w+\s+){re.escape(spare)}(\s*\()", rf"\g<1>\\{register} \g<2>",
+                                  text, count=1, flags=re.M)
+            if count != 1:
+                sys.exit(f"{source}: no cell {spare} to take the name {register}")
     open(copy, "w").write(text)
 
 
