@@ -1,6 +1,10 @@
 Revision 2 of the channel: the continuous-phase ECO
 ===================================================
 
+This record is the ECO of releases 1.0 and 1.1. From release 1.2 on,
+revision 2 is a metal-only change on spare cells, recorded in
+runs/release_1_2.rst.
+
 Revision 2 of dpd_channel is built by eco/eco.mk on the signed-off database
 of revision 1 (build/dpd_channel/final.odb, as make rebuilds it). The patch
 eco/continuous_phase.patch is applied to a copy of the sources in

@@ -263,6 +263,33 @@ each run that decided something.
      - none
      - 0
      - 321,577 and 321,889 cells, 4,810 and 4,658 spares
+   * - A revision 2, metal patch trials on the 1.1 base (estimates)
+     - working tree before 87eb8ee
+     - patch
+     - -120.5 (hop_profile to load_start), then -52.6, -51.0
+     - 0
+     - +3.8
+     - none
+     - not routed
+     - 57 spares, 0 cells added
+   * - A revision 2, incremental route of the patched nets
+     - working tree before 87eb8ee
+     - SIGNOFF PASS (dpd_channel_eco)
+     - +30.9
+     - 0
+     - +5.8
+     - none
+     - 0 (24 other nets moved)
+     - 57 spares, 0 cells added
+   * - A revision 2, every other net held
+     - 87eb8ee
+     - SIGNOFF PASS (dpd_channel_eco), recorded
+     - +30.9
+     - 0
+     - +6.9
+     - none
+     - 0 (no other net moved)
+     - 57 spares, 0 cells added
 
 Records
 -------
@@ -282,3 +309,4 @@ Records
    release
    spares
    release_1_1
+   release_1_2

@@ -27,7 +27,7 @@ alphecca_dpd_eco,exceptions,12
 alphecca_dpd_eco,hold_slack_ns,0.010234
 alphecca_dpd_eco,max_delays_ns,11.542
 alphecca_dpd_eco,period_ns,0.709
-alphecca_dpd_eco,power_mw,215.422
+alphecca_dpd_eco,power_mw,215.42
 alphecca_dpd_eco,setup_slack_ns,0.01616
 alphecca_dpd_eco,synth_cells,5286
 alphecca_dpd_eco,timed_endpoints,13170
@@ -44,22 +44,23 @@ dpd_channel,setup_slack_ns,0.030897
 dpd_channel,synth_cells,55051
 dpd_channel,timed_endpoints,32388
 dpd_channel,wire_length_um,325298
-dpd_channel_eco,cell_area_um2,7683.98
+dpd_channel_eco,cell_area_um2,7680.03
 dpd_channel_eco,core_area_um2,15921.4
 dpd_channel_eco,die_area_um2,16596.7
-dpd_channel_eco,eco_cells_added_moved,72
-dpd_channel_eco,eco_cells_removed,29
-dpd_channel_eco,eco_cells_resized,9
-dpd_channel_eco,eco_nets_rerouted,346
+dpd_channel_eco,eco_cells_added,0
+dpd_channel_eco,eco_cells_moved,0
+dpd_channel_eco,eco_cells_removed,0
+dpd_channel_eco,eco_cells_resized,0
+dpd_channel_eco,eco_nets_rerouted,130
 dpd_channel_eco,excepted_endpoints,0
 dpd_channel_eco,exceptions,4
-dpd_channel_eco,hold_slack_ns,0.007113
+dpd_channel_eco,hold_slack_ns,0.006856
 dpd_channel_eco,period_ns,0.709
-dpd_channel_eco,power_mw,43.7378
-dpd_channel_eco,setup_slack_ns,0.025092
-dpd_channel_eco,synth_cells,55248
+dpd_channel_eco,power_mw,43.7367
+dpd_channel_eco,setup_slack_ns,0.030897
+dpd_channel_eco,synth_cells,54808
 dpd_channel_eco,timed_endpoints,32408
-dpd_channel_eco,wire_length_um,327983
+dpd_channel_eco,wire_length_um,326597
 dpd_estimator,bench_latency_cycles,14
 dpd_estimator,bench_lms_iteration_cycles,1055
 dpd_estimator,bench_samples_per_cycle,4
