@@ -332,3 +332,36 @@ input-port hold in the flow as sign-off does, and it was not tried, since it
 too would rebuild revision 1.
 
 Not run for these two findings: no layout was rebuilt and no fix was tried.
+
+Release run
+-----------
+
+``make release`` ran once from a fresh clone of commit 2836816 with an empty
+build folder, laid out as the project's own checkout with the specification's
+locked folder beside it, from 00:41 UTC on 2026-12-25. It built every level of
+both revisions from synthesis and ran the sign-off command with ``--release``
+on each, one whole run at a time, at the thread counts that the Makefile
+pins::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS dpd_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpd_estimator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alphecca_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dpd_channel_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS alphecca_dpd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock check's items were "0 of 5 locked files are missing or changed" and
+"0 locked limits files of this name are not included". The record check
+compared the figures with runs/signoff.csv and passed, the frozen check of
+dpd_channel_eco kept placement and base layers with 0 changes, and every
+layout that the clone rebuilt equals the working build's byte for byte
+(SHA-256 of synth.v, final.def and final.gds of dpd_channel, dpd_estimator
+and alphecca_dpd, and of synth.v, patched.v, final.def and final.gds of
+dpd_channel_eco). The alphecca_dpd_eco GDS, which merges the channel's, is the same too. At 03:08 UTC, when this record was written, the run had passed all five
+sign-off runs and was running ``make checks`` and ``make checks-eco``, which
+the same checks had passed in the working build on these layouts (flat timing
+setup +7.2 ps, hold +20.8 and +9.6 ps; IR sums VDD 1.517% and VSS 1.464%).
+Their result in the release run is not in this record.
+
+A run of .ci/run from a fresh clone of the same commit, with an empty HOME,
+held to 7 of the 15 cores beside the release run, exited 0 in 1,194 s.
