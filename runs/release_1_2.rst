@@ -357,11 +357,11 @@ dpd_channel_eco kept placement and base layers with 0 changes, and every
 layout that the clone rebuilt equals the working build's byte for byte
 (SHA-256 of synth.v, final.def and final.gds of dpd_channel, dpd_estimator
 and alphecca_dpd, and of synth.v, patched.v, final.def and final.gds of
-dpd_channel_eco). The alphecca_dpd_eco GDS, which merges the channel's, is the same too. At 03:08 UTC, when this record was written, the run had passed all five
-sign-off runs and was running ``make checks`` and ``make checks-eco``, which
-the same checks had passed in the working build on these layouts (flat timing
-setup +7.2 ps, hold +20.8 and +9.6 ps; IR sums VDD 1.517% and VSS 1.464%).
-Their result in the release run is not in this record.
+dpd_channel_eco). The alphecca_dpd_eco GDS, which merges the channel's, is the same too.
+``make checks`` and ``make checks-eco`` then passed in the same run (flat
+timing of revision 2 setup +7.2 ps, hold +20.8 and +9.6 ps; IR sums VDD
+1.517% and VSS 1.464%; both revisions' equivalence proofs, scan shift and
+reset checks), and the run exited 0 at 03:11 UTC, after 9,000 s.
 
 A run of .ci/run from a fresh clone of the same commit, with an empty HOME,
 held to 7 of the 15 cores beside the release run, exited 0 in 1,194 s.
