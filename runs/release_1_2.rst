@@ -361,7 +361,7 @@ dpd_channel_eco). The alphecca_dpd_eco GDS, which merges the channel's, is the s
 ``make checks`` and ``make checks-eco`` then passed in the same run (flat
 timing of revision 2 setup +7.2 ps, hold +20.8 and +9.6 ps; IR sums VDD
 1.517% and VSS 1.464%; both revisions' equivalence proofs, scan shift and
-reset checks), and the run exited 0 at 03:11 UTC, after 9,000 s.
+reset checks), and the run exited 0 at 03:11 UTC, after 8,951 s.
 
 A run of .ci/run from a fresh clone of the same commit, with an empty HOME,
 held to 7 of the 15 cores beside the release run, exited 0 in 1,194 s.
