@@ -47,6 +47,7 @@ module capture_ring (
   logic [1:0]  read_bank;
 
   logic [3:0]  bank_enable;
+  logic [3:0]  bank_clk;
   logic [3:0]  bank_write;
   logic [7:0]  bank_address [4];
   logic [63:0] bank_data [4];
@@ -165,8 +166,18 @@ module capture_ring (
     assign bank_write[bank] = write_here;
     assign bank_address[bank] = write_here ? write_address[9:2] : select_address[9:2];
 
-    sram_256x64 u_sram (
+    // Each macro's clock pin has a gate of its own, open in the cycles where the bank is enabled
+    // (its write or its granted read), as its Liberty charges every clock edge. The reset term keeps
+    // it open during reset; the test enable opens it in scan.
+    clock_gate u_clock_gate (
       .clk(clk),
+      .enable(bank_enable[bank] || rst),
+      .test_enable(test_enable),
+      .gated_clk(bank_clk[bank])
+    );
+
+    sram_256x64 u_sram (
+      .clk(bank_clk[bank]),
       .chip_enable(bank_enable[bank]),
       .write_enable(bank_write[bank]),
       .address(bank_address[bank]),
@@ -201,6 +212,31 @@ module capture_ring (
 
   // the estimator reads only frozen rings, so a retry never meets a second capture write
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(retry_valid && conflict && est_read));
+
+  // Each bank's gated clock pulses exactly in the cycles where its chip enable is high, outside
+  // reset and the test enable, where the gate is open. The pulses of a bank are counted on its
+  // gated clock and compared, one cycle later, with what the enable, reset and test enable asked
+  // for at each edge of the ungated clock. Simulation only; the counters have no load.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_gate_check
+    int unsigned pulses = 0;
+    int unsigned pulses_seen = 0;
+    bit pulse_expected = 1'b0;
+    bit check_armed = 1'b0;
+
+    always @(posedge bank_clk[bank]) begin
+      pulses <= pulses + 1;
+    end
+
+    always @(posedge clk) begin
+      if (check_armed && ((pulses - pulses_seen) != (pulse_expected ? 1 : 0))) begin
+        $error("capture ring bank %0d: gated clock pulsed %0d times in a cycle whose enable was %0d",
+               bank, pulses - pulses_seen, pulse_expected);
+      end
+      pulses_seen <= pulses;
+      pulse_expected <= (rst === 1'b1) || (test_enable === 1'b1) || (bank_enable[bank] === 1'b1);
+      check_armed <= reset_seen && !$isunknown({rst, test_enable, bank_enable[bank]});
+    end
+  end
 
   // the register decoder keeps at most one read outstanding
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(reg_read && pending_valid && !(grant && !select_est)));
