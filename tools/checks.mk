@@ -64,7 +64,7 @@ flat_timing = mkdir -p $(dir $(1)) && FLAT_TOP="$(2)" FLAT_NETLISTS="$(3)" FLAT_
 .PHONY: checks check-scan check-reset check-eqcheck check-flat-timing check-ir check-cases
 .PHONY: checks-eco check-scan-eco check-reset-eco check-eqcheck-eco check-flat-timing-eco check-ir-eco check-cases-eco
 
-checks: check-scan check-reset check-eqcheck check-flat-timing check-ir
+checks: check-scan check-reset check-eqcheck check-flat-timing check-ir sim-gate-mutant
 checks-eco: check-scan-eco check-reset-eco check-eqcheck-eco check-flat-timing-eco check-ir-eco
 
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))

@@ -18,14 +18,17 @@ check_flow = BUILD=$(or $(2),build/$(1)) DESIGN=$(1) BLOCKS="$(if $(filter alphe
 flow_listed = grep -q '^ci/$(1)/flow ' signoff/pending && echo "OPEN $(2) $(1): $(3), listed in signoff/pending"
 if_built = if [ -f $(2) ]; then $(3); else $(call flow_listed,$(1),$(4),$(2) is missing); fi
 
-.PHONY: ci ci-model ci-bench ci-flow ci-early ci-check-flow ci-check-flow-cases ci-floorplan ci-eqcheck ci-eco
+.PHONY: ci ci-model ci-bench ci-gate-mutant ci-flow ci-early ci-check-flow ci-check-flow-cases ci-floorplan ci-eqcheck ci-eco
 
-ci: ci-model ci-bench ci-flow ci-early ci-check-flow ci-check-flow-cases ci-floorplan ci-eqcheck ci-eco
+ci: ci-model ci-bench ci-gate-mutant ci-flow ci-early ci-check-flow ci-check-flow-cases ci-floorplan ci-eqcheck ci-eco
 
 # reference model: its own checks, and the committed cases against a fresh generation
 ci-model:
 	python3 -m pytest -q model/tests
 	python3 -m model.generate --check
+
+# the rings' gating check, seen to fail on sources whose SRAM clock gates never close
+ci-gate-mutant: sim-gate-mutant
 
 # sign-off's function checks on the sources of every level
 ci-bench: $(addprefix ci-signoff-,$(CI_LEVELS) $(CI_ECO_LEVELS))

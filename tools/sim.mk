@@ -120,3 +120,20 @@ fourstate-random-channel-%: FORCE
 	  $(SIM_VERDICT)
 
 FORCE:
+
+# The rings' gating check must see a gate that does not gate (design review P2): a copy of the
+# sources with every SRAM clock gate's enable tied high must fail the channel's ring run on that
+# check. The bench and cases are the locked ones, copied as they are.
+GATE_MUTANT_DIR = build/bench_gate_mutant
+.PHONY: sim-gate-mutant
+sim-gate-mutant: FORCE
+	@rm -rf $(GATE_MUTANT_DIR) && mkdir -p $(GATE_MUTANT_DIR)/src/tests
+	@cp -r rtl tb $(GATE_MUTANT_DIR)/src/ && cp -r tests/cases $(GATE_MUTANT_DIR)/src/tests/
+	@sed -i 's/\.enable(bank_enable\[bank\] || rst)/.enable(1'"'"'b1)/' $(GATE_MUTANT_DIR)/src/rtl/capture_ring.sv
+	@grep -q "\.enable(1'b1)" $(GATE_MUTANT_DIR)/src/rtl/capture_ring.sv \
+	  || { echo "FAIL gate_enable_tied_high: the gate's enable was not found in rtl/capture_ring.sv"; exit 1; }
+	@$(MAKE) --no-print-directory sim-channel-ch_ring SIM_SOURCE=$(GATE_MUTANT_DIR)/src/ SIM_DIR=$(GATE_MUTANT_DIR)/bench \
+	  > $(GATE_MUTANT_DIR)/run.log 2>&1; code=$$?; \
+	  if [ $$code != 0 ] && grep -q 'gated clock pulsed 1 times in a cycle whose enable was 0' $(GATE_MUTANT_DIR)/bench/channel/ch_ring.log; \
+	  then echo "case gate_enable_tied_high: ch_ring failed on the gating check as expected"; \
+	  else echo "FAIL gate_enable_tied_high: ch_ring did not fail on the gating check"; tail -n 20 $(GATE_MUTANT_DIR)/run.log; exit 1; fi
