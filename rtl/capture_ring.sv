@@ -228,13 +228,13 @@ module capture_ring (
     end
 
     always @(posedge clk) begin
-      if (check_armed && ((pulses - pulses_seen) != (pulse_expected ? 1 : 0))) begin
-        $error("capture ring bank %0d: gated clock pulsed %0d times in a cycle whose enable was %0d",
-               bank, pulses - pulses_seen, pulse_expected);
-      end
+      assert (!check_armed || (pulses - pulses_seen) == (pulse_expected ? 1 : 0))
+        else $error("capture ring bank %0d: gated clock pulsed %0d times in a cycle whose enable was %0d",
+                    bank, pulses - pulses_seen, pulse_expected);
       pulses_seen <= pulses;
       pulse_expected <= (rst === 1'b1) || (test_enable === 1'b1) || (bank_enable[bank] === 1'b1);
-      check_armed <= reset_seen && !$isunknown({rst, test_enable, bank_enable[bank]});
+      // judged only where reset, test enable and the chip enable were all known
+      check_armed <= reset_seen && ((rst ^ test_enable ^ bank_enable[bank]) !== 1'bx);
     end
   end
 
