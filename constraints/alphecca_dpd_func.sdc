@@ -25,8 +25,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set tx [at_mean_arrival clk_tx]
-set rx [at_mean_arrival clk_rx]
+# Ports count from the register nearest the mean clock arrival. Sign-off times one corner a
+# session; the layout flow's hold repair, with two corners loaded, names the corner whose
+# register it takes (port_corner, see the flow's setup script).
+set tx [if {[info exists ::port_corner]} {port_reference clk_tx $::port_corner} else {at_mean_arrival clk_tx}]
+set rx [if {[info exists ::port_corner]} {port_reference clk_rx $::port_corner} else {at_mean_arrival clk_rx}]
 
 # samples and hop
 set tx_samples [get_ports {smp*_data* smp*_valid}]

@@ -48,6 +48,8 @@ set spare_reach_margin 3
 set spare_tile_share 0.0
 set spare_mix {INVx1 BUFx2 NAND2xp5 NOR2xp33 AND2x2 SDFHx1 DFFASRHQNx1}
 set spare_loop_groups 0
+# spare flops stay within this distance of a register, so that a clock leaf is near (design review W2)
+set spare_flop_reach 8
 
 # threshold mix: SLVT held under the specification's 28% of the cells
 set slvt_limit 0.26

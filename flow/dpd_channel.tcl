@@ -11,6 +11,8 @@ set supply_vss_offset 5.696
 
 # SRAM column on the east edge, pins facing the logic
 set sram_master fakeram_256x64
+# the clock gate of each SRAM, sized in the clock tree stage to drive the macro's clock pin
+set sram_gate_master ICGx5_ASAP7_75t_L
 set sram_halo 2.16
 set sram_channel 4.32
 set sram_gap 4.32
@@ -56,3 +58,6 @@ set route_layers M2-M6
 # clock nets on the layers that the tree's wire estimate takes
 set route_clock_layers M4-M6
 set route_adjustments {M2 0.15 M3 0.0 M4 0.15 M5 0.0 M6 0.15}
+
+# the NCO loop's registers, which the clock tree puts on leaf buffers of their own under one branch
+set loop_registers {^u_loop\.(phase|remainder)\\?\[}

@@ -11,6 +11,8 @@ set supply_vss_offset 5.696
 
 # SRAM column on the east edge below the feedback pins, pins facing the logic
 set sram_master fakeram_256x64
+# the clock gate of each SRAM, sized in the clock tree stage to drive the macro's clock pin
+set sram_gate_master ICGx5_ASAP7_75t_L
 set sram_halo 2.16
 set sram_channel 4.32
 set sram_gap 4.32

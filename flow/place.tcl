@@ -34,6 +34,31 @@ scan_stitch
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 hook POST_GLOBAL_PLACE_TCL
 
+# each SRAM's clock gate beside its macro's clock pin, west of the keep-out in front of the pins;
+# legalization below takes it to the nearest free site
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  foreach iterm [$gated getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set x [expr {[$box xMin] - [[$inst getMaster] getWidth]}]
+      }
+    }
+    $inst setLocation $x [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr gates
+    break
+  }
+}
+puts "place: $gates SRAM clock gates beside their macros' clock pins"
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -54,8 +54,49 @@ proc repair_setup {margin} {
   unset_dont_use {HB*}
 }
 
+# Sign-off times each corner in a session of its own, so a port's reference register is the one
+# nearest the mean clock arrival at that corner. With both repair corners loaded here, the signoff
+# helper picks one register for both, which at the fast corner left input-port hold one buffer short
+# in release 1.1. Once the tree is built, hold repair therefore takes the ports' reference register
+# of the fast corner (port_corner, read by the constraints), and the session returns to the common
+# pick afterwards.
+proc port_reference {clock corner} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found $corner]} { return [at_mean_arrival $clock] }
+  set pins [dict get $found $corner]
+  set mean [::clock_arrival::mean $pins]
+  set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+  list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
 proc repair_hold {margin} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set ::port_corner fast
+    read_constraints
+    set_propagated_clock [all_clocks]
+    puts "repair_hold: ports timed against [get_full_name [lindex [port_reference clk_tx fast] end]]"
+  }
+  # Input ports keep plain buffers: a hold delay goes behind the port's buffer, in front of the
+  # loads that need it, so that a later fix that takes the port's signal from the buffer is not
+  # slowed by a delay cell.
+  set port_buffers {}
+  foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "input"} continue
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -quiet -of_objects $port]]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+  }
+  if {[llength $port_buffers]} { set_dont_touch $port_buffers }
   repair_timing -hold -hold_margin $margin
+  if {[llength $port_buffers]} { unset_dont_touch $port_buffers }
+  if {[info exists ::port_corner]} {
+    unset ::port_corner
+    read_constraints
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # SLVT cells with slack to spare go back to LVT, those with the most slack first, until the share is

@@ -259,6 +259,38 @@ while {1} {
   }
 }
 puts "spares: $created cells in $grid_groups grid groups and $extra_groups groups beside keep-outs, $unreachable cells out of reach"
+
+# A spare flop joins the nearest clock leaf in metal, and the tree puts leaves where the registers
+# are. Where a level's groups lie in areas without registers (the top's west and east strips), each
+# spare flop farther than spare_flop_reach from every register goes beside the nearest register,
+# and a fix there takes its flop from that band.
+if {[info exists spare_flop_reach]} {
+  set registers {}
+  set group_cells [dict create]
+  foreach inst [spare_cells] { dict set group_cells $inst 1 }
+  foreach inst [$block getInsts] {
+    if {[dict exists $group_cells $inst] || [[$inst getMaster] isBlock]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    lappend registers [$inst getLocation]
+  }
+  set limit [expr {$spare_flop_reach * $dbu}]
+  set moved 0
+  foreach inst [dict keys $group_cells] {
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    set gap 1e18
+    foreach point $registers {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$distance < $gap} { set gap $distance; set best $point }
+    }
+    if {$best eq "" || $gap <= $limit} continue
+    $inst setLocation {*}$best
+    incr moved
+  }
+  puts "spares: $moved spare flops moved beside the nearest register, farther than $spare_flop_reach um from every one"
+}
 global_connect
 
 # Spares are legalized with the rest of the placement and then locked, so that repair and ECO
