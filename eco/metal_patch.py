@@ -14,8 +14,9 @@ from netlist_patch import Library, Netlist, read_def_places, read_liberty
 MASK = base_patch.MASK
 WIDTH = base_patch.WIDTH
 
-# loads that one spare buffer of a select tree drives
-SELECT_FANOUT = 10
+# loads that one spare buffer of a select tree drives (10 in release 1.2; on the 1.3 base a spare
+# inverter of select_load with nine loads took 97 ps)
+SELECT_FANOUT = 6
 # among nets of one function, a logic level counts as this much further away, in um
 LEVEL_COST = 15.0
 # a driver of drive x1 counts as this much further away, in um, and one of x0.33 three times as far
@@ -43,10 +44,16 @@ SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
 # The functions of the change and the spare cells that can carry each: (cell, input pins by the
 # function's operand, pins left on their tie cell, a low level). An operand may go to two pins.
 FORMS = {
-    "BUF": [("BUFx2_ASAP7_75t_R", {"A": 0}, [])],
+    # a buffer is also an AND or OR of one signal twice, or an XOR with a tied input, which a
+    # group whose own buffer is taken still holds
+    "BUF": [("BUFx2_ASAP7_75t_R", {"A": 0}, []),
+            ("AND2x2_ASAP7_75t_R", {"A": 0, "B": 0}, []),
+            ("OR2x2_ASAP7_75t_R", {"A": 0, "B": 0}, []),
+            ("XOR2xp5_ASAP7_75t_R", {"A": 0}, ["B"])],
     "INV": [("INVx1_ASAP7_75t_R", {"A": 0}, []),
             ("NAND2xp5_ASAP7_75t_R", {"A": 0, "B": 0}, []),
-            ("NOR2xp33_ASAP7_75t_R", {"A": 0, "B": 0}, [])],
+            ("NOR2xp33_ASAP7_75t_R", {"A": 0, "B": 0}, []),
+            ("XNOR2xp5_ASAP7_75t_R", {"A": 0}, ["B"])],
     "AND2": [("AND2x2_ASAP7_75t_R", {"A": 0, "B": 1}, []),
              ("AO21x1_ASAP7_75t_R", {"A1": 0, "A2": 1}, ["B"])],
     "OR2": [("OR2x2_ASAP7_75t_R", {"A": 0, "B": 1}, []),
@@ -74,7 +81,8 @@ TIE_PENALTY = 10.0
 OUTPUT = {"BUFx2_ASAP7_75t_R": "Y", "INVx1_ASAP7_75t_R": "Y", "NAND2xp5_ASAP7_75t_R": "Y",
           "NOR2xp33_ASAP7_75t_R": "Y", "AND2x2_ASAP7_75t_R": "Y", "AO21x1_ASAP7_75t_R": "Y",
           "OR2x2_ASAP7_75t_R": "Y", "AOI21xp5_ASAP7_75t_R": "Y", "OAI21xp5_ASAP7_75t_R": "Y",
-          "MAJIxp5_ASAP7_75t_R": "Y", "AOI22xp5_ASAP7_75t_R": "Y", "OAI22xp5_ASAP7_75t_R": "Y"}
+          "MAJIxp5_ASAP7_75t_R": "Y", "AOI22xp5_ASAP7_75t_R": "Y", "OAI22xp5_ASAP7_75t_R": "Y",
+          "XOR2xp5_ASAP7_75t_R": "Y", "XNOR2xp5_ASAP7_75t_R": "Y"}
 
 
 def group(spare):
@@ -95,6 +103,18 @@ class Design:
         self.base.connect(self.library)
         self.places = read_def_places(arguments.base_def)
         self.spares = {name: self.base.instances[name] for name in sorted(self.base.spares())}
+        # spares that a run of the route check found unreachable for the router, with the reason
+        avoided = set()
+        if arguments.avoid:
+            for line in open(arguments.avoid):
+                words = line.split("#", 1)[0].split()
+                if words:
+                    if words[0] not in self.spares:
+                        raise SystemExit("metal patch: %s of %s is no spare of the base" % (words[0], arguments.avoid))
+                    avoided.add(words[0])
+        for name in avoided:
+            del self.spares[name]
+        self.avoided = sorted(avoided)
         points = list(self.places.values())
         self.centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         self.used = {}
@@ -555,6 +575,14 @@ def build(design, log):
         edit.cells[-1]["fixed_hint"] = True
 
     f6 = edit.net("eco_field6")
+    # Write data bit 0 reaches the four next-state multiplexers 20 to 45 um apart. One spare buffer
+    # beside the driver of the base net takes that load, so that the base net (a register's output
+    # that also feeds the coefficient writes) gains one short branch and not four long ones.
+    centre = tuple(sum(c) / 4 for c in zip(*cont_place.values()))
+    d0n_base = edit.signal("data0_n", centre, "write", STATE)
+    d0n_place = design.driver_place(d0n_base[1]) if d0n_base[0] == "base" else None
+    d0n = edit.net("eco_data0_n")
+    edit.gate("data0_buffer", "BUF", [d0n_base], d0n, STATE, d0n_place or centre)
     # next state: reset clears, a write of field 6 takes write data bit 0, else the bit holds
     for p in range(4):
         here = cont_place[p]
@@ -564,12 +592,11 @@ def build(design, log):
         edit.gate("continuous%d_d" % p, "AND2",
                   [edit.signal("rst_n", here, "continuous%d" % p, STATE), mux], cont_d[p], STATE, here)
         edit.gate("continuous%d_mux" % p, "MUXI",
-                  [w, wn, edit.signal("data0_n", here, "write%d" % p, STATE), cont_n[p]], mux, STATE, here)
+                  [w, wn, d0n, cont_n[p]], mux, STATE, here)
         edit.gate("write%d_n" % p, "NAND2", [selected[p], f6], wn, STATE, here)
         edit.gate("write%d" % p, "INV", [wn], w, STATE, here)
 
     # field 6 of the profile space: !(a3 | a0) & !(!a2 | !a1)
-    centre = tuple(sum(c) / 4 for c in zip(*cont_place.values()))
     f6a = edit.net("eco_field6_a")
     f6b = edit.net("eco_field6_b")
     edit.gate("field6_a", "NAND2", [edit.signal("a3_n", centre, "field6", STATE),
@@ -582,8 +609,16 @@ def build(design, log):
     edit.gate("field6_buffer", "BUF", [f6_raw], f6, STATE, centre)
 
     # 2. read-back: plain_data[0] also takes profile_space & field 6 & continuous[address[5:4]]
-    a4 = edit.signal("a4", plain_place, "read", READ)
-    a4n = edit.signal("a4_n", plain_place, "read", READ)
+    # address bit 4 selects both first-level multiplexers, which stand some 20 um apart: each
+    # polarity comes from one spare buffer beside its base net's driver, so that the base net (the
+    # request register's output and its inverter, which also feed the register reads) gains one
+    # short branch and not two long ones
+    a4 = edit.net("eco_read_a4")
+    a4n = edit.net("eco_read_a4_n")
+    for literal, out in (("a4", a4), ("a4_n", a4n)):
+        source = edit.signal(literal, plain_place, "read", READ)
+        place = design.driver_place(source[1]) if source[0] == "base" else None
+        edit.gate("read_%s_buffer" % literal, "BUF", [source], out, READ, place or plain_place)
     a5 = edit.signal("a5", plain_place, "read", READ)
     a5n = edit.signal("a5_n", plain_place, "read", READ)
     r01 = edit.net("eco_read01")
@@ -615,7 +650,12 @@ def build(design, log):
                       {"D": hp_d, "QN": hp_n})
     plain_place_ = design.place(plain)
     hp0 = edit.signal("hp0", port_buffer, "hop_profile", HOP)
-    hp0n = edit.signal("hp0_n", port_buffer, "hop_profile", HOP)
+    # the complement of hop_profile[0] from a spare inverter beside the port buffer: the base's own
+    # inverter of it drives loads elsewhere, which slowed the multiplexers' select by some 40 ps
+    hp0n = edit.net("eco_hop_profile_hp0_n")
+    edit.gate("hop_profile_hp0_n", "INV", [hp0], hp0n, HOP, port_buffer)
+    edit.cells[-1]["fixed_hint"] = True
+    edit.cells[-1]["weight"] = 300
     hp1 = edit.signal("hp1", plain_place_, "hop_profile", HOP)
     hp1n = edit.signal("hp1_n", plain_place_, "hop_profile", HOP)
     l01 = edit.net("eco_hop01")
@@ -623,6 +663,12 @@ def build(design, log):
     edit.gate("hop01", "MUXI", [hp0, hp0n, far[1], far[0]], l01, HOP, port_buffer)
     edit.gate("hop23", "MUXI", [hp0, hp0n, far[3], far[2]], l23, HOP, port_buffer)
     edit.gate("hop_plain_d", "MUXI", [hp1, hp1n, l23, l01], hp_d, HOP, plain_place_)
+    # The first level stays by the port buffer and the second by the register. The choice that
+    # shortens the new wiring would otherwise draw them towards the continuous bits, whose long
+    # wires carry static configuration, and leave the hop_profile path zigzagging between groups.
+    for cell in edit.cells[-3:]:
+        cell["fixed_hint"] = True
+        cell["weight"] = 300
     ls_place = hop_place
 
     # 4. the phase registers' select trees
@@ -652,6 +698,21 @@ def build(design, log):
         reached[net] = result
         return result
 
+    # the trees' functions in the base: hop or loop reset (load, inverted), and hop or loop reset
+    # (advance, inverted); revision 2 takes load_start in the place of hop
+    hop_n = design.values[hop_q]
+    loop_rst = design.targets["loop_rst"]
+    want = {
+        hop_n | loop_rst: "select_load_n",
+        inverse(hop_n | loop_rst): "select_load",
+        inverse(hop_n) | loop_rst: "select_advance_n",
+        inverse(inverse(hop_n) | loop_rst): "select_advance",
+    }
+    # a gate below the first level is walked through when it has one input, or when its output is
+    # itself one of the selects or the hop (synthesis may form the select of the phase registers
+    # and of the remainder in one gate, which then stays as it is for the remainder)
+    select_values = set(want) | {hop_n, inverse(hop_n)}
+
     frontier = defaultdict(list)
     walked = []
 
@@ -672,23 +733,13 @@ def build(design, log):
                 frontier[design.values[net]].append((inst, pin, net))
             elif "phase" in kinds:
                 inputs = [p for p in lib.inputs(cell["master"]) if p in cell["pins"]]
-                if len(inputs) == 1 or depth == 0:
+                if len(inputs) == 1 or depth == 0 or design.values.get(out_net) in select_values:
                     walked.append(inst)
                     walk(out_net, depth + 1)
                 else:
                     raise SystemExit("metal patch: gate %s mixes the phase select with other loads" % inst)
 
     walk(hop_q, 0)
-    # the trees' functions in the base: hop or loop reset (load, inverted), and hop or loop reset
-    # (advance, inverted); revision 2 takes load_start in the place of hop
-    hop_n = design.values[hop_q]
-    loop_rst = design.targets["loop_rst"]
-    want = {
-        hop_n | loop_rst: "select_load_n",
-        inverse(hop_n | loop_rst): "select_load",
-        inverse(hop_n) | loop_rst: "select_advance_n",
-        inverse(inverse(hop_n) | loop_rst): "select_advance",
-    }
     unknown = [value for value in frontier if value not in want]
     if unknown:
         sample = frontier[unknown[0]][0]
@@ -702,32 +753,41 @@ def build(design, log):
     hop_load_n = edit.signal("hop_load_n", ls_place, "select", SELECT)
     hop_advance = edit.signal("hop_advance", ls_place, "select", SELECT)
     edit.gate("select_load_n", "OR2", [hop_load_n, hp_n], roots["select_load_n"], SELECT, ls_place)
-    edit.gate("select_load", "NOR2", [hop_load_n, hp_n], roots["select_load"], SELECT, ls_place)
+    # select_load is the complement of select_load_n: each of its groups takes an inverter on the
+    # OR2's output, which leaves a spare NOR2 (too weak to drive its groups' buffers) out of the path
     edit.gate("select_advance_n", "OAI21", [edit.signal("hop_n", ls_place, "select", SELECT), hp_n,
                                              edit.signal("loop_rst_n", ls_place, "select", SELECT)],
               roots["select_advance_n"], SELECT, ls_place)
     edit.gate("select_advance", "AO21", [hop_load, hp_n, hop_advance], roots["select_advance"], SELECT, ls_place)
     root_cells = {cell["output"]: cell for cell in edit.cells if cell["output"] in roots.values()}
+    complement = {"select_load": "select_load_n"}
     moved = 0
+    driven = defaultdict(list)
     for name in sorted(loads):
         points = [(*design.place(inst), (inst, pin, old)) for inst, pin, old in sorted(loads[name])]
         if not points:
             continue
         count = math.ceil(len(points) / SELECT_FANOUT)
-        groups = cluster(points, count) if count > 1 else [(ls_place, points)]
+        groups = cluster(points, count) if count > 1 or name in complement else [(ls_place, points)]
+        source = roots[complement.get(name, name)]
         for k, (centre, members) in enumerate(groups):
             target = roots[name]
-            if len(groups) > 1:
+            if name in complement:
                 target = edit.net("eco_%s_%d" % (name, k))
-                edit.gate("%s_%d" % (name, k), "BUF", [roots[name]], target, SELECT, centre)
+                edit.gate("%s_%d" % (name, k), "INV", [source], target, SELECT, centre)
+            elif len(groups) > 1:
+                target = edit.net("eco_%s_%d" % (name, k))
+                edit.gate("%s_%d" % (name, k), "BUF", [source], target, SELECT, centre)
             for _, _, (inst, pin, old) in members:
                 edit.rewire.append((inst, pin, old, target))
                 moved += 1
-        # a root drives its buffers: it stands among them
-        root = root_cells[roots[name]]
-        root["hint"] = tuple(sum(c) / len(groups) for c in zip(*[centre for centre, _ in groups]))
-        root["weight"] = 10
+        driven[source].extend(centre for centre, _ in groups)
         log("select %s: %d pins in %d groups" % (name, len(points), len(groups)))
+    # a root drives its buffers: it stands among them
+    for source, centres in driven.items():
+        root = root_cells[source]
+        root["hint"] = tuple(sum(c) / len(centres) for c in zip(*centres))
+        root["weight"] = 10
     log("select trees: %d cells walked, %d phase pins moved to load_start's selects" % (len(walked), moved))
     edit.assign()
     return edit
@@ -859,6 +919,7 @@ def main(argv=None):
     parser.add_argument("--log", required=True)
     parser.add_argument("--aliases", required=True, help="spare names and the registers they become")
     parser.add_argument("--limit", type=int, default=300)
+    parser.add_argument("--avoid", help="file of spares not to take, one a line, # starts a comment")
     arguments = parser.parse_args(argv)
     lines = []
 
@@ -867,7 +928,8 @@ def main(argv=None):
         print(text)
 
     design = Design(arguments, log)
-    log("spares found by query: %d" % len(design.spares))
+    log("spares found by query: %d, %d of them avoided (%s)" % (len(design.spares) + len(design.avoided), len(design.avoided),
+                                                                 " ".join(design.avoided) or "none"))
     edit = build(design, log)
     write(edit, design, arguments, log)
     total = report(edit, design, log)
