@@ -310,6 +310,41 @@ def check_memories(report, block, macros):
                 else f"in the west half: {some(west)}" if west else "four SRAMs on the east side, pins facing west to the logic")
 
 
+# each SRAM's clock gate drives that macro's clock pin alone and stands beside it (release 1.3)
+GATE_REACH_UM = 10.0
+
+
+def check_memory_clocks(report, block, macros):
+    memories = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x64"]
+    faults = []
+    gates = set()
+    for inst in memories:
+        pin = inst.findITerm("clk")
+        net = pin.getNet() if pin is not None else None
+        driver = driver_of(net) if net is not None else None
+        gate = driver.getInst() if driver is not None and not isinstance(driver, odb.dbBTerm) else None
+        if gate is None or not gate.getMaster().getName().startswith("ICG") or driver.getMTerm().getName() != "GCLK":
+            faults.append(f"{inst.getName()} is not clocked by a clock gate")
+            continue
+        others = [term.getInst().getName() for term in net.getITerms() if term.getInst() not in (inst, gate)]
+        if others or net.getBTerms():
+            faults.append(f"{gate.getName()} also drives {some(others) or 'a port'}")
+        if gate.getName() in gates:
+            faults.append(f"{gate.getName()} clocks more than one SRAM")
+        gates.add(gate.getName())
+        found, x, y = pin.getAvgXY()
+        gx, gy = gate.getLocation()
+        gap = (abs(gx - x) + abs(gy - y)) / block.getDbUnitsPerMicron()
+        if not found or gap > GATE_REACH_UM:
+            faults.append(f"{gate.getName()} stands {gap:.1f} um from the clock pin of {inst.getName()}")
+        clock = gate.findITerm("CLK")
+        if clock is None or clock.getNet() is None:
+            faults.append(f"{gate.getName()} has no clock")
+    report.line("SRAM clock gates", len(memories) == 4 and not faults,
+                f"{len(memories)} SRAMs, not 4" if len(memories) != 4 else some(faults, 3) if faults
+                else f"each SRAM's clock pin driven by a clock gate of its own within {GATE_REACH_UM:.0f} um")
+
+
 def check_keepouts(report, block, settings, macros):
     halo = round(number(settings, "sram_halo") * 1000)
     zones = []
@@ -601,6 +636,7 @@ def main():
                   ("abstracts", check_partition_abstract_layers, masters)]
     else:
         checks = [("macros", check_memories, block, macros),
+                  ("macros", check_memory_clocks, block, macros),
                   ("keepouts", check_keepouts, block, settings, macros),
                   ("pins", check_pins, block, PARTITION_SIDES[level])]
     checks += [("utilization", check_utilization, block, settings, targets, start, os.path.join(os.path.dirname(def_file), "spares.txt")),

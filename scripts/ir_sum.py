@@ -9,6 +9,7 @@ PARTITIONS = ["dpd_channel", "dpd_estimator"]
 TOP = "alphecca_dpd"
 # static drop of the specification, per rail, for the levels together
 LIMIT_PCT = 2.0
+SRAM = "fakeram_256x64"
 
 
 def read_level(reports, level):
@@ -40,11 +41,37 @@ def read_level(reports, level):
     return drops, None
 
 
+def sram_floor(reports, configs, level, floor):
+    import csv
+    import tomllib
+    table = os.path.join(reports, level, "power", "instances.tsv")
+    config = os.path.join(configs, level + ".toml")
+    for path in (table, config):
+        if not os.path.exists(path):
+            return False, f"{path} is missing"
+    try:
+        added = tomllib.load(open(config, "rb")).get("power", {}).get("macro_mw", {}).get(SRAM)
+    except (OSError, ValueError) as error:
+        return False, f"{config} cannot be read ({error})"
+    if added is None:
+        return False, f"{config} adds no power.macro_mw.{SRAM}"
+    own = [float(row["total_w"]) * 1e3 for row in csv.DictReader(open(table), delimiter="\t") if row.get("cell") == SRAM]
+    if not own:
+        return False, f"{table} lists no {SRAM}"
+    low = min(own) + added
+    return low >= floor - 1e-9, (f"{len(own)} SRAMs at {min(own):.3f} to {max(own):.3f} mW of their own and "
+                                 f"{added:.2f} mW added, lowest {low:.3f} mW (at least {floor} mW)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", default="build/signoff")
     parser.add_argument("--partitions", nargs="+", default=PARTITIONS)
     parser.add_argument("--top", default=TOP)
+    parser.add_argument("--sram-floor-mw", type=float,
+                        help="each partition's SRAMs, their own power (REPORTS/LEVEL/power/instances.tsv) and the "
+                             "macro_mw that CONFIGS/LEVEL.toml adds, at least this")
+    parser.add_argument("--configs", default="build/ir")
     arguments = parser.parse_args()
     partitions, top = arguments.partitions, arguments.top
 
@@ -66,6 +93,11 @@ def main():
             continue
         drops[level] = found
         line(level, True, ", ".join(f"{rail} {value:.3f} %" for rail, value in sorted(found.items())))
+
+    # the specification's IR figure takes each SRAM at no less than the floor
+    if arguments.sram_floor_mw is not None:
+        for level in partitions:
+            line(f"{level} SRAMs", *sram_floor(arguments.reports, arguments.configs, level, arguments.sram_floor_mw))
 
     # the partitions' drops add to the top's at the crossings that feed them
     if all(level in drops for level in partitions + [top]):
