@@ -95,11 +95,32 @@ check-flat-timing: FORCE
 check-flat-timing-eco: FORCE
 	@$(call flat_timing,$(CHECK_DIR)/flat/alphecca_dpd_eco.log,alphecca_dpd,$(call check_netlists,alphecca_dpd_eco),$(call flat_parasitics,alphecca_dpd_eco),$(flat_constraints))
 
-check-ir: FORCE
-	@python3 scripts/ir_sum.py --reports build/signoff
+# IR with the specification's 3 mW for each SRAM: the gated SRAMs draw less on the workload, and
+# power.macro_mw adds to the power figure too, so each level's IR comes from a configuration of its
+# own (scripts/ir_config.py, written from the level's sign-off run) run for power and IR alone
+IR_DIR := build/ir
+IR_FLOOR_MW := 3.0
+ir_run = signoff run $(IR_DIR)/$(1).toml --only power,ir -j $(CHECK_THREADS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+  code=$$?; tail -n 4 build/signoff/$(1).log; exit $$code
+ir-run-dpd_channel_ir ir-run-dpd_estimator_ir ir-run-dpd_channel_eco_ir: ir-run-%_ir: FORCE
+	@python3 scripts/ir_config.py --config signoff/$*.toml --name $*_ir --run build/signoff/$* --floor $(IR_FLOOR_MW) --out $(IR_DIR)/$*_ir.toml
+	@$(call ir_run,$*_ir)
+ir-run-alphecca_dpd_ir: ir-run-dpd_channel_ir ir-run-dpd_estimator_ir FORCE
+	@python3 scripts/ir_config.py --config signoff/alphecca_dpd.toml --name alphecca_dpd_ir --out $(IR_DIR)/alphecca_dpd_ir.toml \
+	  --block dpd_channel=build/signoff/dpd_channel_ir/report.json --block dpd_estimator=build/signoff/dpd_estimator_ir/report.json
+	@$(call ir_run,alphecca_dpd_ir)
+ir-run-alphecca_dpd_eco_ir: ir-run-dpd_channel_eco_ir ir-run-dpd_estimator_ir FORCE
+	@python3 scripts/ir_config.py --config signoff/alphecca_dpd_eco.toml --name alphecca_dpd_eco_ir --out $(IR_DIR)/alphecca_dpd_eco_ir.toml \
+	  --block dpd_channel=build/signoff/dpd_channel_eco_ir/report.json --block dpd_estimator=build/signoff/dpd_estimator_ir/report.json
+	@$(call ir_run,alphecca_dpd_eco_ir)
 
-check-ir-eco: FORCE
-	@python3 scripts/ir_sum.py --reports build/signoff --partitions dpd_channel_eco dpd_estimator --top alphecca_dpd_eco
+check-ir: ir-run-alphecca_dpd_ir FORCE
+	@python3 scripts/ir_sum.py --reports build/signoff --partitions dpd_channel_ir dpd_estimator_ir --top alphecca_dpd_ir \
+	  --sram-floor-mw $(IR_FLOOR_MW) --configs $(IR_DIR)
+
+check-ir-eco: ir-run-alphecca_dpd_eco_ir FORCE
+	@python3 scripts/ir_sum.py --reports build/signoff --partitions dpd_channel_eco_ir dpd_estimator_ir --top alphecca_dpd_eco_ir \
+	  --sram-floor-mw $(IR_FLOOR_MW) --configs $(IR_DIR)
 
 # bad inputs: each check must fail on its case with the expected line
 check_cases_dir := $(CHECK_DIR)/cases
@@ -131,6 +152,11 @@ check-cases: $(netlist_cases) tests/cases/checks/dpd_channel_func_600ps.sdc $(CH
 	@$(call expect_fail,ir_sum_over,$(check_cases_dir)/ir_sum_over.log,^FAIL rail VDD: 2.1)
 	@python3 scripts/ir_sum.py --reports tests/cases/checks/ir/top_missing > $(check_cases_dir)/ir_top_missing.log || true
 	@$(call expect_fail,ir_top_missing,$(check_cases_dir)/ir_top_missing.log,^FAIL alphecca_dpd: .*is missing)
+	@mkdir -p $(check_cases_dir)/ir_floor && python3 scripts/ir_config.py --config signoff/dpd_channel.toml --name dpd_channel_ir \
+	  --run build/signoff/dpd_channel --floor 0 --out $(check_cases_dir)/ir_floor/dpd_channel_ir.toml > /dev/null
+	@python3 scripts/ir_sum.py --reports build/signoff --partitions dpd_channel_ir --top alphecca_dpd_ir --sram-floor-mw $(IR_FLOOR_MW) \
+	  --configs $(check_cases_dir)/ir_floor > $(check_cases_dir)/ir_floor.log || true
+	@$(call expect_fail,ir_sram_floor,$(check_cases_dir)/ir_floor.log,^FAIL dpd_channel_ir SRAMs: .* 0.00 mW added)
 	@python3 scripts/ir_sum.py --reports tests/cases/checks/ir/good > $(check_cases_dir)/ir_good.log \
 	  && echo "case ir_good: passed as expected" || { cat $(check_cases_dir)/ir_good.log; exit 1; }
 
