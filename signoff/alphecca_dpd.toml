@@ -86,6 +86,12 @@ from = ["rst_tx_n", "rst_rx_n"]
 modes = ["shift"]
 reason = "test_mode takes the reset pins around the synchronizers, and the tester holds them still while it shifts"
 
+# the sustained workload's own power at SS, nothing added to the macros (release 1.3 target)
+[[goal]]
+figure = "sustained_power_mw"
+value = "power_mw"
+max = 160.0
+
 # feed points where the chip's M8 crosses the M7 supply pins, every 14.4 um along each, written by scripts/power_sources.py from the floorplan
 [power]
 sources.VDD = [
