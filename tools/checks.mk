@@ -64,8 +64,8 @@ flat_timing = mkdir -p $(dir $(1)) && FLAT_TOP="$(2)" FLAT_NETLISTS="$(3)" FLAT_
 .PHONY: checks check-scan check-reset check-eqcheck check-flat-timing check-ir check-cases
 .PHONY: checks-eco check-scan-eco check-reset-eco check-eqcheck-eco check-flat-timing-eco check-ir-eco check-cases-eco
 
-checks: check-scan check-reset check-eqcheck check-flat-timing check-ir sim-gate-mutant
-checks-eco: check-scan-eco check-reset-eco check-eqcheck-eco check-flat-timing-eco check-ir-eco
+checks: check-scan check-reset check-eqcheck check-flat-timing check-ir sim-gate-mutant check-loop-clock
+checks-eco: check-scan-eco check-reset-eco check-eqcheck-eco check-flat-timing-eco check-ir-eco check-loop-clock-eco
 
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 check-reset: $(addprefix check-reset-,$(CHECK_LEVELS))
@@ -94,6 +94,15 @@ check-flat-timing: FORCE
 
 check-flat-timing-eco: FORCE
 	@$(call flat_timing,$(CHECK_DIR)/flat/alphecca_dpd_eco.log,alphecca_dpd,$(call check_netlists,alphecca_dpd_eco),$(call flat_parasitics,alphecca_dpd_eco),$(flat_constraints))
+
+# the NCO loop's registers under one branch of the channel's clock tree, in both revisions
+loop_clock = out=$$(DB=$(1) laypnr -threads 1 -exit scripts/loop_clock.tcl 2>&1); code=$$?; echo "$$out" | grep -E '^loop clock|^Error'; \
+  test $$code -eq 0 && echo "$$out" | grep -q '^loop clock: PASS'
+.PHONY: check-loop-clock check-loop-clock-eco
+check-loop-clock: FORCE
+	@$(call loop_clock,build/dpd_channel/final.odb)
+check-loop-clock-eco: FORCE
+	@$(call loop_clock,build/dpd_channel_eco/final.odb)
 
 # IR with the specification's 3 mW for each SRAM: the gated SRAMs draw less on the workload, and
 # power.macro_mw adds to the power figure too, so each level's IR comes from a configuration of its
