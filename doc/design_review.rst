@@ -285,10 +285,78 @@ reference model. Rows without a fault record what was worked through.
      - frozen table (placement and base layers) and ECO size goals of
        dpd_channel_eco
 
+Review of the power recovery change
+-----------------------------------
+
+The power recovery change of release 1.3 (each SRAM clock gated by its own
+bank's chip enable) was reviewed before its layout work, from the requirements
+and the specification's power recovery text. Four faults were shown, none
+high, and each fix is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A fallback that forms a gate's enable one cycle ahead cannot work: the
+       first estimator read of an iteration is known only in the cycle it is
+       used, so no register holds it a cycle earlier; the gate stays shut,
+       the multiplexer returns a stale word and the first x of the block is
+       wrong. Reading a cycle later changes port timing that the channel
+       cases hold.
+     - medium
+     - The same-cycle enable is the design. The fallback, if its path had not
+       closed, is a superset enable from registered terms, costed against the
+       power target. The channel's ports are unchanged. In this design the
+       channel registers the estimator's request before the ring reads it, so
+       the gate's enable starts at registers; it closed at SS and the fallback
+       is not used.
+     - the clock-gating checks at SS in the sign-off of dpd_channel and
+       dpd_estimator; the channel and top benches, unchanged and passing
+   * - P2
+     - Nothing sees whether a gate gates: an enable tied high (the behaviour
+       of release 1.2) changes no port, so the benches and equivalence (the
+       1.3 netlist against the 1.3 RTL) pass, and such a mutant survives.
+     - medium
+     - A simulation assertion in the capture ring: each bank's gated clock
+       pulses exactly in the cycles where its chip enable is high, and in
+       every cycle of reset or test enable. Every bench run checks it. The
+       top's configurations hold the sustained power at 160 mW or less.
+       Sameness with release 1.2 rests on the unchanged testbench and cases.
+     - every bench run at every level; make sim-gate-mutant (every gate's
+       enable tied high, ch_ring must fail on the assertion), run by make
+       checks and make ci; the power goal of alphecca_dpd and
+       alphecca_dpd_eco
+   * - P3
+     - The specification still said that SRAM clock pins are never gated, so
+       a clock-plan check built from it would flag the 20 new gates.
+     - low
+     - The specification's sections Clock gating, SRAM power and Spare cells
+       are reworded for release 1.3.
+     - the specification's section Clock gating; the floorplan check's item
+       SRAM clock gates (each SRAM clocked by a gate of its own within 10 um
+       of its clock pin), which fails on the channel of release 1.2
+   * - P4
+     - The enable fractions were understated: about 275 writes and 250 reads
+       per bank in channel 2 and the feedback ring give about 16%, not 5% to
+       15%, and a register read streaming a ring during a capture can reach
+       half the cycles (about 2.6 mW a macro, still under 3 mW).
+     - low
+     - The figures are corrected; the 3 mW floor for IR still holds, and the
+       IR runs add power.macro_mw to reach it.
+     - the sign-off power figures per level; the IR runs with the floor and
+       their sum (make checks, make checks-eco)
+
 Known weaknesses
 ----------------
 
-The rows below were found after the reviews and stay open.
+The rows below were found after the reviews and stay open, but for W2, which
+release 1.3 fixes.
 
 .. list-table::
    :header-rows: 1
@@ -318,10 +386,12 @@ The rows below were found after the reviews and stay open.
        the north and south bands. Spare clock pins are tied, so such a flop
        needs a clock wire longer than the plan's reach.
      - low
-     - none in release 1.1. The fix takes a flop from a group nearer a leaf,
-       or times the longer clock wire. Putting those flops on a leaf from the
-       start would cost about 1.7 uW each.
-     - the report scripts/spare_leaves.tcl on the final layout
+     - fixed in release 1.3: placement puts each of the top's spare flops
+       that lies farther than 8 um from every register beside the nearest
+       register (40 of them), so that a leaf is near; the groups in the
+       strips keep their gates. A fix there takes its flop from that band.
+     - the report scripts/spare_leaves.tcl on the final layout: 0 of 102
+       flops beyond 26 um, the farthest 14.0 um (release 1.3 layout)
 
 Checked and found inside their limits
 -------------------------------------

@@ -331,8 +331,9 @@ its frozen value is V. V is never more than the number of words written since
 the arm, so every word of the block is one captured since arming and the block
 holds no gap.
 
-The SRAM clock pins and the read side of a ring are never gated. The ring's
-write-data register is gated while the ring is not capturing.
+The read side of a ring is never gated. The ring's write-data register is
+gated while the ring is not capturing, and from release 1.3 each SRAM's clock
+by that bank's own chip enable (section Clock gating).
 
 Estimator
 ---------
@@ -589,8 +590,28 @@ register while the ring is not capturing, the estimator datapath between
 iterations, and the coefficient and profile registers. Every gate's enable is
 ORed with the reset of its domain, so that gated registers see clock edges
 during reset. Every gate's test enable is scan_en OR test_mode, so that the
-gates are open throughout shift and capture. The SRAM clock pins and a ring's
-read side are never gated.
+gates are open throughout shift and capture. A ring's read side (served flags,
+read-bank select, read-data multiplexer) is never gated.
+
+Up to release 1.2 the SRAM clock pins were not gated either. From release 1.3
+each SRAM's clock pin is driven by a clock gate of its own, enabled by that
+bank's chip enable of the same cycle (its capture write or its granted read),
+ORed with the reset, with the test enable as for every gate. A macro whose
+chip enable is low ignores a clock edge, so the ring's outputs are bit- and
+cycle-identical to release 1.2's. Placement puts the gate beside the macro's
+clock pin, and the clock tree stage clocks it from the branch that feeds the
+nearest leaf buffer of the ungated tree, so that the macro is clocked as the
+registers of that leaf are; the stage sizes it to ICGx5 (LVT), since the
+macro's clock pin alone is 25 fF. The channel registers the estimator's
+request (est_*) before the ring reads it, so each gate's enable starts at
+registers, runs through the read select and the bank-conflict compare, and is
+checked at the gate's clock pin. It closed at SS as the same-cycle enable, and
+the fallback (a superset enable from registered terms, which would be costed
+against the power target) is not used. The testbench cannot see whether a gate
+gates, so the ring carries a simulation assertion: each bank's gated clock
+pulses exactly in the cycles where its chip enable is high, and in every cycle
+of reset or test enable. Every bench run checks it, and make sim-gate-mutant
+shows it failing with every gate's enable tied high.
 
 Resets
 ------
@@ -896,12 +917,14 @@ clock leaf and draw no clock power. On a leaf from the start each would cost
 about 1.7 uW at 1.41 GHz (clock pin and internal energy of an SDFHx1 at TT),
 about 0.2 mW in each channel. A fix puts a spare flop on the nearest leaf and
 into the nearest chain link of that leaf. In the partitions every spare flop
-has a leaf buffer within 26 um (at most 13.9 um in the channel and 8.8 um in
-the estimator). At the top, 34 of the 100 spare flops, in the west and east
-strips where the top has no registers, lie beyond 26 um of a leaf buffer (up
-to 122 um): a fix that needs a register there takes one from a group nearer a
-leaf, or adds clock wire that the fix must time. This is a known weakness of
-the top's plan. Spares are found by what they are (every input on a tie cell,
+has a leaf buffer within 26 um (at most 14.3 um in the channel of release
+1.3). Up to release 1.2, 34 of the top's 100 spare flops, in the west and east
+strips where the top has no registers, lay beyond 26 um of a leaf buffer (up
+to 122 um). From release 1.3 placement puts each of the top's spare flops that
+lies farther than 8 um from every register beside the nearest register, where
+the tree puts a leaf: 40 flops move, and none lies beyond 26 um of a leaf
+buffer (at most 14.0 um). The groups in the strips keep their gates, and a fix
+there that needs a register takes one from the nearest band. Spares are found by what they are (every input on a tie cell,
 no output loaded), carry dont_touch, are locked once legalized, and each later
 stage compares them with the list written at placement.
 
@@ -910,8 +933,10 @@ each cell from a spare by that query, so it keeps the base layers: no cell is
 added, removed, moved or resized, fillers included. A function can stand on
 more than one spare cell. An AND2 is also an AO21 with B on its tie cell, a
 NAND2 an AOI21, OAI21 or MAJI with one input tied, an OR2 or NOR2 an AO21 or
-AOI21 with A1 and A2 joined, and a multiplexer with its output inverted is an
-AOI22 or an OAI22 with the select's polarities swapped. Each cell first goes
+AOI21 with A1 and A2 joined, a buffer an AND2 or OR2 with its inputs joined
+or an XOR2 with one input tied, an inverter also an XNOR2 with one input tied,
+and a multiplexer with its output inverted is an AOI22 or an OAI22 with the
+select's polarities swapped. Each cell first goes
 to the nearest spare of its function in the middle of the nets it joins, the
 path with the least margin first, and moves and swaps that shorten the new
 wiring follow. Every path of the change then has its budget from those places
@@ -1039,14 +1064,14 @@ more for each SRAM.
      - At 0.63 V
      - Fed at
    * - dpd_channel, dpd_estimator
-     - 1.4%
-     - 8.8 mV
+     - 1.2%
+     - 7.6 mV
      - the points where the top's M7 straps cross the partition's M6 pins
        (x = 4.896 + 9.6k um on each VDD strap, 5.696 + 9.6k um on each VSS
        strap), so the drop along M6 is counted here
    * - alphecca_dpd
-     - 0.6%
-     - 3.8 mV
+     - 0.8%
+     - 5.0 mV
      - the crossings of the chip's M8 supply with the top's M7 straps, at the
        pitch given in the integration notes, with the partitions' currents
        drawn at their M7 crossings, so the drop along M7 is counted here
