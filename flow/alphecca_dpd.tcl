@@ -68,7 +68,11 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_cluster_size 24
 set cts_cluster_diameter 30
-set hold_margin 10
+# Flat timing across the hierarchy found input-port hold at the top's registers 25 to 30 ps worse
+# than the top's own run at SS (the block's mean clock arrival lies in the partitions, some 76 ps
+# before the top's registers): a top input into u_decoder.queue at -3.4 ps. The top repairs hold
+# to 20 ps.
+set hold_margin 20
 
 # ECO
 # DAC word ports keep at least 40 ps of hold slack here once delay cells are taken out, since
