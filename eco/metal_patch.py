@@ -656,12 +656,20 @@ def build(design, log):
     edit.gate("hop_profile_hp0_n", "INV", [hp0], hp0n, HOP, port_buffer)
     edit.cells[-1]["fixed_hint"] = True
     edit.cells[-1]["weight"] = 300
+    # and hop_profile[0] itself through a spare buffer there too, so that every path from the port
+    # to the multiplexers passes one gate after the port buffer: with the multiplexer that stands
+    # beside the register taking the port buffer's output directly, hold at FF was +3.7 ps in the
+    # channel and -2.3 ps in flat timing
+    hp0b = edit.net("eco_hop_profile_hp0_b")
+    edit.gate("hop_profile_hp0_b", "BUF", [hp0], hp0b, HOP, port_buffer)
+    edit.cells[-1]["fixed_hint"] = True
+    edit.cells[-1]["weight"] = 300
     hp1 = edit.signal("hp1", plain_place_, "hop_profile", HOP)
     hp1n = edit.signal("hp1_n", plain_place_, "hop_profile", HOP)
     l01 = edit.net("eco_hop01")
     l23 = edit.net("eco_hop23")
-    edit.gate("hop01", "MUXI", [hp0, hp0n, far[1], far[0]], l01, HOP, port_buffer)
-    edit.gate("hop23", "MUXI", [hp0, hp0n, far[3], far[2]], l23, HOP, port_buffer)
+    edit.gate("hop01", "MUXI", [hp0b, hp0n, far[1], far[0]], l01, HOP, port_buffer)
+    edit.gate("hop23", "MUXI", [hp0b, hp0n, far[3], far[2]], l23, HOP, port_buffer)
     edit.gate("hop_plain_d", "MUXI", [hp1, hp1n, l23, l01], hp_d, HOP, plain_place_)
     # The first level stays by the port buffer and the second by the register. The choice that
     # shortens the new wiring would otherwise draw them towards the continuous bits, whose long
