@@ -27,9 +27,12 @@ if {[llength $missing]} {
   finish
 }
 
-# slow and fast libraries, macros in both
-define_corners SS FF
-foreach corner {SS FF} {
+# Slow and fast libraries, macros in both, or the corners that FLAT_CORNERS names. Sign-off times
+# one corner a session, and the ports' reference register (the one nearest the mean clock arrival)
+# is then that corner's own; with both loaded it is one register for both.
+set corners [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : "SS FF"}]
+define_corners {*}$corners
+foreach corner $corners {
   foreach vt {LVT RVT SLVT} {
     foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2\[12\]*.lib*] {
       read_liberty -corner $corner $library
@@ -85,7 +88,7 @@ proc check_parasitics {mode} {
 dict for {mode file} $constraints {
   load_mode $mode $file
   check_parasitics $mode
-  foreach corner {SS FF} {
+  foreach corner $corners {
     set scene [sta::find_scene $corner]
     foreach {check side} {setup max hold min} {
       set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
