@@ -56,9 +56,12 @@ reset_xcheck = mkdir -p $(1) && python3 scripts/reset_xcheck.py prepare $(2) --o
   python3 scripts/reset_xcheck.py judge $(1) > $(1)/check.log; code=$$?; cat $(1)/check.log; exit $$code
 
 # flat timing: log, top, netlists, 'path spef' pairs, 'mode sdc' pairs
-flat_timing = mkdir -p $(dir $(1)) && FLAT_TOP="$(2)" FLAT_NETLISTS="$(3)" FLAT_PARASITICS="$(4)" FLAT_CONSTRAINTS="$(5)" \
-  laypnr -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(1) 2>&1; code=$$?; \
-  grep -qE '^[0-9]+ passed, ' $(1) || { echo "FAIL flat timing: no closing line" >> $(1); echo "0 passed, 1 failed" >> $(1); code=1; }; \
+# one corner a session, as sign-off times them, so that the ports' reference register is each corner's own
+flat_timing = mkdir -p $(dir $(1)) && code=0 && for corner in SS FF; do \
+  FLAT_CORNERS=$$corner FLAT_TOP="$(2)" FLAT_NETLISTS="$(3)" FLAT_PARASITICS="$(4)" FLAT_CONSTRAINTS="$(5)" \
+  laypnr -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(1).$$corner 2>&1 || code=1; \
+  grep -qE '^[0-9]+ passed, ' $(1).$$corner || { echo "FAIL flat timing $$corner: no closing line" >> $(1).$$corner; \
+  echo "0 passed, 1 failed" >> $(1).$$corner; code=1; }; done; cat $(1).SS $(1).FF > $(1); \
   grep -E '^(PASS|FAIL) |^[0-9]+ passed, ' $(1); exit $$code
 
 .PHONY: checks check-scan check-reset check-eqcheck check-flat-timing check-ir check-cases
