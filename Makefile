@@ -124,9 +124,13 @@ signoff-%: build/%/handoff.done FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1; code=$$?; \
 	  tail -n 45 build/signoff/$*.log; exit $$code
 
+# the layouts of both partitions side by side first (7 threads each), then each sign-off, then the
+# checks of both revisions side by side (each keeps going past a failure, and any failure fails)
+CHECK_JOBS ?= 4
 signoff:
+	$(MAKE) -j2 handoff-dpd_channel handoff-dpd_estimator
 	status=0; for level in $(LEVELS) $(eco_levels); do $(MAKE) signoff-$$level || status=1; done; \
-	  $(MAKE) checks || status=1; $(MAKE) checks-eco || status=1; exit $$status
+	  $(MAKE) -k -j$(CHECK_JOBS) checks checks-eco || status=1; exit $$status
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -24,7 +24,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk_tx]
+# Ports count from the register nearest the mean clock arrival. Sign-off times one corner a
+# session; the layout flow's hold repair, with two corners loaded, names the corner whose
+# register it takes (port_corner, see the flow's setup script).
+set outside [if {[info exists ::port_corner]} {port_reference clk_tx $::port_corner} else {at_mean_arrival clk_tx}]
 
 # samples and hop from the north edge
 set_input_delay {*}$outside -max 350 [get_ports {smp_*}]
