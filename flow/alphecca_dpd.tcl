@@ -73,6 +73,14 @@ set cts_cluster_diameter 30
 # before the top's registers): a top input into u_decoder.queue at -3.4 ps. The top repairs hold
 # to 20 ps.
 set hold_margin 20
+# The ECO stage judges slew against 65% of the library's 320 ps. Sign-off read two of the top's
+# pins at 320.3 and 328.9 ps, ends of long nets (one of 5.0 kOhm and 33 fF, the same in both
+# extractions) that the flow's timer put at 208 and 221 ps: its wire model gives long nets about
+# two thirds of the slew that sign-off gives them.
+set eco_slew_share 0.65
+# and a net still over it after repair (one of the receive bus's M7 crossings) is driven by the
+# strongest buffer, which takes some 4% off the slew at its far end
+set eco_slew_driver BUFx16f_ASAP7_75t_L
 
 # ECO
 # DAC word ports keep at least 40 ps of hold slack here once delay cells are taken out, since

@@ -55,6 +55,12 @@ set mend_timing [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin}]
 
 # Slew and load over the library limits on extracted wires. test_mode is held at 0 for timing,
 # which hides its own fanout from these checks, so they are judged and mended with it free.
+# A level may judge slew against a share of the library's limit (eco_slew_share), where sign-off's
+# extraction reads its slews a little higher than the flow's.
+if {[info exists eco_slew_share]} {
+  set_max_transition [expr {$eco_slew_share * 320.0}] [current_design]
+  puts "eco: slew judged against [format %.0f [expr {$eco_slew_share * 320.0}]] ps"
+}
 proc electrical_count {} {
   unset_case_analysis [get_ports test_mode]
   set count [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -193,6 +199,24 @@ foreach name $unbuffered {
 if {$mend_electrical} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 20 -cap_margin 10
+  # A net that repair leaves over the limit (a long wire over the partitions, where no buffer can
+  # stand) gets the level's strongest buffer as its driver (eco_slew_driver).
+  if {[info exists eco_slew_driver]} {
+    set strong [[ord::get_db] findMaster $eco_slew_driver]
+    with_output_to_variable report { report_check_types -max_slew -violators -digits 3 }
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+      set net [[$block findInst $inst_name] findITerm $pin_name]
+      if {$net eq "NULL" || [$net getNet] eq "NULL"} continue
+      set driver [[$net getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      if {[string match BUF* [[$cell getMaster] getName]] && [[$cell getMaster] getName] ne $eco_slew_driver} {
+        puts "eco: [$cell getName] ([[$cell getMaster] getName]) drives $inst_name/$pin_name over the slew limit, now $eco_slew_driver"
+        $cell swapMaster $strong
+      }
+    }
+  }
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mend_timing || $mend_electrical} {
