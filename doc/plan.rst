@@ -780,7 +780,10 @@ Sizes
 A partition's area is S / U + M, where S is its standard-cell area after
 synthesis, U its starting utilization (A 63%, B 62%) and M the area of its
 SRAM column with the keep-out around it. Utilization counts the standard cells
-over the core outside the SRAMs and their keep-outs. A fakeram_256x64 is 16.72
+over the core outside the SRAMs and their keep-outs. The outlines are held
+since the RTL freeze; from release 1.3 the channel's synthesis (with the SRAM
+clock gates, and the loop synthesized anew) starts at 64.4% in the same
+outline, and the floorplan check holds it to that figure within 1%. A fakeram_256x64 is 16.72
 x 42.00 um, and the column of four with a 2.16 um keep-out is 21.04 x 185.28
 um, so M is 3,898 um^2 in each partition. Both partitions have the same height
 H, and each width is its area over H.
@@ -1087,37 +1090,53 @@ SRAM power
 ~~~~~~~~~~
 
 The SRAM's Liberty charges 1.345 pJ on each clock edge, 2 x 1.345 = 2.69 pJ a
-cycle, whether or not the macro is enabled. The SRAM clock pins are never gated,
-so each macro draws about 3.8 mW at 1.41 GHz, and the 20 macros about 76 mW.
-That is above the 3 mW that the IR limit assumes for each SRAM, so the
-workload's own figure is used and no power is added to the macros. The Liberty
-is typical only, so these figures are estimates.
+cycle, whether or not the macro is enabled, about 3.8 mW at 1.41 GHz. Up to
+release 1.2 the SRAM clock pins were not gated, and the 20 macros drew about
+79 mW of the block's 215.3 mW (3.94 to 3.97 mW each). From release 1.3 each
+SRAM's clock is gated by that bank's chip enable (section Clock gating), so a
+macro draws in proportion to the cycles in which its bank is enabled. A ring
+touches at most one bank a cycle for its capture and one for a read, so while
+it captures or is read each bank is enabled in at most a quarter of the
+cycles, and while it is frozen and not read in none. In the top's workload
+(3,300 cycles, one capture of about 1,100 cycles, one iteration of 1,055
+cycles on channel 2) a bank is enabled in about 8% of the cycles in channels
+0, 1 and 3, and about 16% in channel 2 and the feedback ring (about 275 writes
+and 250 reads per bank). A register read that streams a ring during a capture
+can raise a bank to half the cycles, about 2.6 mW a macro, still under 3 mW.
+
+The IR limit assumes at least 3 mW for each SRAM. Where the workload leaves a
+macro below that, the IR runs add power.macro_mw to reach it; the power figure
+that meets the target is the workload's own, with nothing added. power.macro_mw
+adds to the power figure too, so the two come from separate configurations
+(make checks writes the IR ones, scripts/ir_config.py). The Liberty is typical
+only, so these figures are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Estimate
-     - From the sustained workload
-   * - one SRAM
-     - 3.8 mW
+     - Release 1.2
+     - Release 1.3
+   * - one SRAM, the partition's own workload
      - 3.94 to 3.97 mW
+     - 0.773 to 0.783 mW
    * - added to each SRAM for IR
      - 0 mW
-     - 0 mW
+     - 2.23 mW (lowest SRAM 3.003 mW)
    * - dpd_channel total
-     - not estimated
-     - 43.3 mW, 15.8 mW of it in the SRAMs
+     - 43.7 mW, 15.8 mW of it in the SRAMs
+     - 31.3 mW, 3.1 mW of it in the SRAMs
    * - dpd_estimator total
-     - not estimated
-     - 28.0 mW, 15.8 mW of it in the SRAMs
-   * - alphecca_dpd total
-     - not estimated
-     - 213.4 mW
+     - 27.9 mW, 15.8 mW of it in the SRAMs
+     - 15.1 mW, 3.1 mW of it in the SRAMs
+   * - alphecca_dpd total, sustained workload at SS
+     - 215.3 mW
+     - 154.3 mW (target: at most 160 mW)
 
-The workload figures come from the sign-off runs of commit b0a860b (partitions)
-and ea5f164 (top).
+The figures of release 1.3 come from the sign-off runs recorded in
+runs/signoff.csv (runs/release_1_3.rst, section Power); the top counts each
+partition with the power of its own run.
 
 RTL freeze
 ----------

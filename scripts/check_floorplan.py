@@ -13,7 +13,9 @@ KIT_LEFS = [f"{PLATFORM}/lef/asap7_tech_1x_201209.lef"] + [
 
 # targets of the specification, by level
 TARGETS = {
-    "dpd_channel": {"utilization": 0.63, "chains": 8, "top_layer": "M6"},
+    # the channel's outline is held since the RTL freeze; release 1.3's synthesis (the SRAM clock
+    # gates) starts at 64.4% in it, where 1.0 to 1.2 started at 63% (specification, section Sizes)
+    "dpd_channel": {"utilization": 0.644, "chains": 8, "top_layer": "M6"},
     "dpd_estimator": {"utilization": 0.62, "chains": 8, "top_layer": "M6"},
     "alphecca_dpd": {"chains": 46, "top_layer": "M7", "aspect": 1.6, "channel_max": 10.0},
 }
@@ -568,7 +570,7 @@ def check_utilization(report, block, settings, targets, start, record):
     # the specification's starting figure is without spares, which add to it
     spare_area = spare_cells / (core.dx() * core.dy())
     report.line("utilization", abs(first - wanted) <= 0.01,
-                f"{100 * first:.1f}% at the floorplan against {100 * wanted:.0f}%, {100 * (first + spare_area):.1f}% with "
+                f"{100 * first:.1f}% at the floorplan against {100 * wanted:.1f}%, {100 * (first + spare_area):.1f}% with "
                 f"{len(spares)} spare cells, {100 * placed:.1f}% once placed")
 
 
