@@ -61,7 +61,10 @@ flat_timing = mkdir -p $(dir $(1)) && code=0 && for corner in SS FF; do \
   FLAT_CORNERS=$$corner FLAT_TOP="$(2)" FLAT_NETLISTS="$(3)" FLAT_PARASITICS="$(4)" FLAT_CONSTRAINTS="$(5)" \
   laypnr -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(1).$$corner 2>&1 || code=1; \
   grep -qE '^[0-9]+ passed, ' $(1).$$corner || { echo "FAIL flat timing $$corner: no closing line" >> $(1).$$corner; \
-  echo "0 passed, 1 failed" >> $(1).$$corner; code=1; }; done; cat $(1).SS $(1).FF > $(1); \
+  echo "0 passed, 1 failed" >> $(1).$$corner; code=1; }; done; \
+  grep -vhE '^[0-9]+ passed, [0-9]+ failed$$' $(1).SS $(1).FF > $(1); \
+  echo "$$(cat $(1).SS $(1).FF | sed -nE 's/^([0-9]+) passed, ([0-9]+) failed$$/\1 \2/p' | \
+    awk '{p += $$1; f += $$2} END {print p " passed, " f " failed"}')" >> $(1); \
   grep -E '^(PASS|FAIL) |^[0-9]+ passed, ' $(1); exit $$code
 
 .PHONY: checks check-scan check-reset check-eqcheck check-flat-timing check-ir check-cases
