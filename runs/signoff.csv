@@ -2,77 +2,79 @@ name,figure,value
 alphecca_dpd,bench_latency_cycles,14
 alphecca_dpd,bench_lms_iteration_cycles,1055
 alphecca_dpd,bench_samples_per_cycle,4
-alphecca_dpd,cell_area_um2,1871.12
+alphecca_dpd,cell_area_um2,1972.72
 alphecca_dpd,core_area_um2,123938
 alphecca_dpd,die_area_um2,125610
 alphecca_dpd,excepted_endpoints,32
 alphecca_dpd,exceptions,12
-alphecca_dpd,hold_slack_ns,0.010234
+alphecca_dpd,hold_slack_ns,0.014535
 alphecca_dpd,max_delays_ns,11.542
 alphecca_dpd,period_ns,0.709
-alphecca_dpd,power_mw,215.331
-alphecca_dpd,setup_slack_ns,0.01616
-alphecca_dpd,synth_cells,5286
+alphecca_dpd,power_mw,154.296
+alphecca_dpd,setup_slack_ns,0.003451
+alphecca_dpd,sustained_power_mw,154.296
+alphecca_dpd,synth_cells,5287
 alphecca_dpd,timed_endpoints,13170
-alphecca_dpd,wire_length_um,374306
+alphecca_dpd,wire_length_um,403655
 alphecca_dpd_eco,bench_latency_cycles,14
 alphecca_dpd_eco,bench_lms_iteration_cycles,1055
 alphecca_dpd_eco,bench_samples_per_cycle,4
-alphecca_dpd_eco,cell_area_um2,1871.12
+alphecca_dpd_eco,cell_area_um2,1972.72
 alphecca_dpd_eco,core_area_um2,123938
 alphecca_dpd_eco,die_area_um2,125610
 alphecca_dpd_eco,eco_cells_changed,0
 alphecca_dpd_eco,excepted_endpoints,32
 alphecca_dpd_eco,exceptions,12
-alphecca_dpd_eco,hold_slack_ns,0.010234
+alphecca_dpd_eco,hold_slack_ns,0.014535
 alphecca_dpd_eco,max_delays_ns,11.542
 alphecca_dpd_eco,period_ns,0.709
-alphecca_dpd_eco,power_mw,215.42
-alphecca_dpd_eco,setup_slack_ns,0.01616
-alphecca_dpd_eco,synth_cells,5286
+alphecca_dpd_eco,power_mw,154.39
+alphecca_dpd_eco,setup_slack_ns,0.003451
+alphecca_dpd_eco,sustained_power_mw,154.39
+alphecca_dpd_eco,synth_cells,5287
 alphecca_dpd_eco,timed_endpoints,13170
-alphecca_dpd_eco,wire_length_um,374306
-dpd_channel,cell_area_um2,7680.03
+alphecca_dpd_eco,wire_length_um,403655
+dpd_channel,cell_area_um2,7911.37
 dpd_channel,core_area_um2,15921.4
 dpd_channel,die_area_um2,16596.7
 dpd_channel,excepted_endpoints,0
 dpd_channel,exceptions,4
-dpd_channel,hold_slack_ns,0.006854
+dpd_channel,hold_slack_ns,0.009887
 dpd_channel,period_ns,0.709
-dpd_channel,power_mw,43.7307
-dpd_channel,setup_slack_ns,0.030897
-dpd_channel,synth_cells,55051
-dpd_channel,timed_endpoints,32388
-dpd_channel,wire_length_um,325298
-dpd_channel_eco,cell_area_um2,7680.03
+dpd_channel,power_mw,31.321
+dpd_channel,setup_slack_ns,0.031987
+dpd_channel,synth_cells,58386
+dpd_channel,timed_endpoints,32396
+dpd_channel,wire_length_um,323682
+dpd_channel_eco,cell_area_um2,7911.37
 dpd_channel_eco,core_area_um2,15921.4
 dpd_channel_eco,die_area_um2,16596.7
 dpd_channel_eco,eco_cells_added,0
 dpd_channel_eco,eco_cells_moved,0
 dpd_channel_eco,eco_cells_removed,0
 dpd_channel_eco,eco_cells_resized,0
-dpd_channel_eco,eco_nets_rerouted,130
+dpd_channel_eco,eco_nets_rerouted,137
 dpd_channel_eco,excepted_endpoints,0
 dpd_channel_eco,exceptions,4
-dpd_channel_eco,hold_slack_ns,0.006856
+dpd_channel_eco,hold_slack_ns,0.009887
 dpd_channel_eco,period_ns,0.709
-dpd_channel_eco,power_mw,43.7367
-dpd_channel_eco,setup_slack_ns,0.030897
-dpd_channel_eco,synth_cells,54808
-dpd_channel_eco,timed_endpoints,32408
-dpd_channel_eco,wire_length_um,326597
+dpd_channel_eco,power_mw,31.3295
+dpd_channel_eco,setup_slack_ns,0.024408
+dpd_channel_eco,synth_cells,56151
+dpd_channel_eco,timed_endpoints,32416
+dpd_channel_eco,wire_length_um,325370
 dpd_estimator,bench_latency_cycles,14
 dpd_estimator,bench_lms_iteration_cycles,1055
 dpd_estimator,bench_samples_per_cycle,4
-dpd_estimator,cell_area_um2,8034.25
+dpd_estimator,cell_area_um2,8090.19
 dpd_estimator,core_area_um2,16982.8
 dpd_estimator,die_area_um2,17667.5
 dpd_estimator,excepted_endpoints,0
 dpd_estimator,exceptions,4
-dpd_estimator,hold_slack_ns,0.010124
+dpd_estimator,hold_slack_ns,0.010449
 dpd_estimator,period_ns,0.709
-dpd_estimator,power_mw,27.921
-dpd_estimator,setup_slack_ns,0.032286
-dpd_estimator,synth_cells,60343
-dpd_estimator,timed_endpoints,30370
-dpd_estimator,wire_length_um,288996
+dpd_estimator,power_mw,15.1184
+dpd_estimator,setup_slack_ns,0.030802
+dpd_estimator,synth_cells,61339
+dpd_estimator,timed_endpoints,30378
+dpd_estimator,wire_length_um,292953
