@@ -224,6 +224,16 @@ applied alone, together or in either order. The clock insertion delay of each
 clock, from the pin to the registers, is stated in the block's Liberty, and
 the chip's tree must balance against it.
 
+Clock gates inside the block: from release 1.3 each of the 20 SRAMs is clocked
+through a clock gate of its own (ICGx5_ASAP7_75t_L), besides the gates of
+release 1.2 on register groups, all on clk_tx and all inside the partitions.
+The chip sees none of them at a pin: its tree ends at clk_tx, and the
+insertion delays in the Liberty views include the gated branches. Every gate is
+held open while test_mode or scan_en is 1 and during a clk_tx reset, so scan
+shift and capture and the reset see every edge, as before. A gate's enable is
+that bank's chip enable of the same cycle; the SRAMs' contents, ports and
+timing at the block's pins are those of release 1.2.
+
 Power
 -----
 
@@ -247,9 +257,13 @@ IR figure assumes.
      - 14.4 um, the first within 2.4 um of the south edge
    * - static IR drop inside the block, fed at those crossings
      - 2.0% of the supply at most (1.2% in a partition plus 0.8% in the top)
-   * - power in the sustained workload
-     - 214.7 mW (revision 1), 214.8 mW (revision 2), an estimate because the
-       SRAM views are typical only (release 1.0 run)
+   * - power in the sustained workload at SS
+     - 154.3 mW (release 1.3, revision 1 sign-off run; 215.3 mW in release
+       1.2), an estimate because the SRAM views are typical only. The 20
+       SRAMs' clocks are gated by their banks' chip enables, so the figure
+       follows how often the rings are written and read: a register read
+       streaming a ring during a capture can bring a macro to about 2.6 mW,
+       and the IR figure assumes 3 mW for every SRAM
 
 The block's IR figure covers the drop from the crossings to every cell. The
 drop in the chip's own grid above M7 comes on top of it.

@@ -310,3 +310,4 @@ Records
    spares
    release_1_1
    release_1_2
+   release_1_3
