@@ -55,8 +55,8 @@ proc repair_setup {margin} {
 }
 
 # Sign-off times each corner in a session of its own, so a port's reference register is the one
-# nearest the mean clock arrival at that corner. With both repair corners loaded here, the signoff
-# helper picks one register for both, which at the fast corner left input-port hold one buffer short
+# nearest the mean clock arrival at that corner. With both repair corners loaded here, at_mean_arrival
+# picks one register for both, which at the fast corner left input-port hold one buffer short
 # in release 1.1. Once the tree is built, hold repair therefore takes the ports' reference register
 # of the fast corner (port_corner, read by the constraints), and the session returns to the common
 # pick afterwards.

@@ -359,7 +359,7 @@ Checks
 ------
 
 ``make -k -j3 checks checks-eco`` after the record runs passed, in 744 s:
-scan shift through every chain, four-state reset, equivalence (eqcheck) of
+scan shift through every chain, four-state reset, equivalence of
 every level of both revisions, flat timing one corner a session (revision 1:
 setup +3.7 ps at SS, hold +10.4 at SS and +9.6 at FF; revision 2: +3.6, +10.3
 and +9.6), the NCO loop's clock branch on both channels, the SRAM gates'
