@@ -344,7 +344,11 @@ Failed runs on the way, each read:
   322.1 ps), three and five times the M7 spacing (322.1 ps), twice the width
   on M5 and M7 (330.1 and 327.6 ps), ten times the M5 spacing (the net left
   M5 but two other bits went to 338.7 and 332.9 ps). The first is kept, and
-  the pin is listed in signoff/pending.
+  the pin is listed in signoff/pending. After the records, one more trial
+  (not kept): the route stage gave every crossing whose pins all lie in a
+  channel (54 nets) ten times the M5 spacing; the ECO stage then found 29
+  nets over its 208 ps and left 5, and sign-off read 458.9 ps at TT on
+  rebuffer1720/A.
 - make checks, early: flat timing of the 1.3 top failed hold at SS (-4.4 ps,
   a cfg_out_ready input into u_decoder.queue[1][15], with the block's mean
   clock arrival in the partitions 76 ps before the top's registers), and of
