@@ -988,7 +988,13 @@ These tracks lie in the wide gaps between supply pairs that stand wholly over
 a partition, 17 bits to a gap and four tracks apart. Over a partition the wire
 between the two pass-through stages can only take M7. In a channel between
 partitions the router took M5, and the resistance of that wire put the slew at
-its far end at 0.39 ns against the library's 0.32 ns. Nets that span more than
+its far end at 0.39 ns against the library's 0.32 ns. Placement repair still
+puts some runs' buffers in the bands above and below a channel, and the router
+then drew their wire up M5 in the channel where M7 over the partitions was
+crowded (322 ps on one bit in the first layouts of release 1.3). The top's
+route stage therefore blocks M3 and M5, the vertical layers below M7, over each
+channel's whole height: no partition pin faces a channel, so only crossings
+use them, and every crossing now takes M7. Nets that span more than
 half the die get three times the M7 spacing, since a neighbour on the next
 track for the whole 250 um added about 30 fF and the same slew miss.
 

@@ -1,8 +1,33 @@
+# vertical layers below M7 held out of the channels between partitions
+# A net that crosses the die in a channel between two partitions, where no row takes a repeater,
+# was routed up M5 there when M7 over the partitions was crowded: at about 20 ohm/um against
+# 12.5 on M7, its 247 um run read 322 ps of slew at SS in sign-off (limit 320), while the
+# flow's timer read 213 ps on the same wire and left it. With M3 and M5 blocked over the
+# channels' whole height, such a run takes M7, in the channel or over a partition. Partition
+# pins lie on the north and south edges only, so nothing needs a vertical wire inside a channel
+# below M7; horizontal layers stay open for jogs. Routing blockages are not drawn in the GDS.
+set block [ord::get_db_block]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend partitions [list [[$inst getBBox] xMin] $inst] }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+set channel_blockages 0
+foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
+  set low [expr {max([[$left getBBox] yMin], [[$right getBBox] yMin])}]
+  set high [expr {min([[$left getBBox] yMax], [[$right getBBox] yMax])}]
+  foreach layer {M3 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [[$left getBBox] xMax] $low [[$right getBBox] xMin] $high
+    incr channel_blockages
+  }
+}
+puts "route: M3 and M5 blocked in [expr {[llength $partitions] - 1}] channels between partitions ($channel_blockages blockages)"
+
 # spaced wires for nets that cross the partitions
 # A net that runs the height of the die (the pass-through bus between its stages) picks up about
 # 30 fF from a neighbour on the next M7 track, which brings the slew at its far end over the
 # library's 320 ps limit. Three times the spacing on M7 cuts that to about a third.
-set block [ord::get_db_block]
 set span_min [expr {0.5 * [[$block getDieArea] dy]}]
 create_ndr -name crossing_spaced -spacing {M7 *3}
 set spaced {}
