@@ -2,38 +2,38 @@ name,figure,value
 alphecca_dpd,bench_latency_cycles,14
 alphecca_dpd,bench_lms_iteration_cycles,1055
 alphecca_dpd,bench_samples_per_cycle,4
-alphecca_dpd,cell_area_um2,1972.72
+alphecca_dpd,cell_area_um2,1948.56
 alphecca_dpd,core_area_um2,123938
 alphecca_dpd,die_area_um2,125610
 alphecca_dpd,excepted_endpoints,32
 alphecca_dpd,exceptions,12
-alphecca_dpd,hold_slack_ns,0.014535
+alphecca_dpd,hold_slack_ns,0.012939
 alphecca_dpd,max_delays_ns,11.542
 alphecca_dpd,period_ns,0.709
-alphecca_dpd,power_mw,154.296
-alphecca_dpd,setup_slack_ns,0.003451
-alphecca_dpd,sustained_power_mw,154.296
+alphecca_dpd,power_mw,153.654
+alphecca_dpd,setup_slack_ns,0.01624
+alphecca_dpd,sustained_power_mw,153.654
 alphecca_dpd,synth_cells,5287
 alphecca_dpd,timed_endpoints,13170
-alphecca_dpd,wire_length_um,403655
+alphecca_dpd,wire_length_um,388752
 alphecca_dpd_eco,bench_latency_cycles,14
 alphecca_dpd_eco,bench_lms_iteration_cycles,1055
 alphecca_dpd_eco,bench_samples_per_cycle,4
-alphecca_dpd_eco,cell_area_um2,1972.72
+alphecca_dpd_eco,cell_area_um2,1948.56
 alphecca_dpd_eco,core_area_um2,123938
 alphecca_dpd_eco,die_area_um2,125610
 alphecca_dpd_eco,eco_cells_changed,0
 alphecca_dpd_eco,excepted_endpoints,32
 alphecca_dpd_eco,exceptions,12
-alphecca_dpd_eco,hold_slack_ns,0.014535
+alphecca_dpd_eco,hold_slack_ns,0.012939
 alphecca_dpd_eco,max_delays_ns,11.542
 alphecca_dpd_eco,period_ns,0.709
-alphecca_dpd_eco,power_mw,154.39
-alphecca_dpd_eco,setup_slack_ns,0.003451
-alphecca_dpd_eco,sustained_power_mw,154.39
+alphecca_dpd_eco,power_mw,153.748
+alphecca_dpd_eco,setup_slack_ns,0.01624
+alphecca_dpd_eco,sustained_power_mw,153.748
 alphecca_dpd_eco,synth_cells,5287
 alphecca_dpd_eco,timed_endpoints,13170
-alphecca_dpd_eco,wire_length_um,403655
+alphecca_dpd_eco,wire_length_um,388752
 dpd_channel,cell_area_um2,7911.37
 dpd_channel,core_area_um2,15921.4
 dpd_channel,die_area_um2,16596.7
