@@ -1138,7 +1138,7 @@ only, so these figures are estimates.
      - 15.1 mW, 3.1 mW of it in the SRAMs
    * - alphecca_dpd total, sustained workload at SS
      - 215.3 mW
-     - 154.3 mW (target: at most 160 mW)
+     - 153.7 mW (target: at most 160 mW)
 
 The figures of release 1.3 come from the sign-off runs recorded in
 runs/signoff.csv (runs/release_1_3.rst, section Power); the top counts each

@@ -50,6 +50,9 @@ Layout
 - The floorplan check's new item "SRAM clock gates" passes on both partitions
   (each SRAM clocked by a gate of its own that drives nothing else, within
   10 um of its clock pin) and fails on the channel of release 1.2.
+- The top's route stage blocks M3 and M5 over the channels between
+  partitions, so that every crossing of the die takes M7 (section The top's
+  channels).
 
 Failed runs on the way (each read, none kept):
 
@@ -184,12 +187,12 @@ release 1.3: the whole sign-off runs of this record (section Sign-off).
      - 202.84 (partitions)
      - 0.41
    * - alphecca_dpd 1.3 (top's own, and all)
-     - 13.89, 154.29
+     - 13.25, 153.65
      - 2.06
-     - 3.93
-     - 7.90
+     - 3.92
+     - 7.27
      - 140.40 (partitions)
-     - 0.41
+     - 0.40
 
 The SRAMs fell from 3.94 to 3.97 mW each to 0.773 to 0.783 mW (power/
 instances.tsv of the channel's and the estimator's runs): 0.64 mW of clock
@@ -197,8 +200,10 @@ internal power against about 3.82 mW, so each bank's clock now toggles in
 about a sixth of the cycles of those runs, and 0.13 mW of leakage.
 The 20 SRAMs draw about 15.6 mW in the top's count, against 79 mW. The target
 of 160 mW is met by the SRAM gating alone, so no further item was taken on.
-The top's own power rose by 1.4 mW (combinational +1.3 mW), with the 1,227
-hold buffers of its 20 ps hold repair. The top counts all four channels at
+The top's own power rose by 0.76 mW (combinational +0.68 mW), with the hold
+buffers of its 20 ps hold repair. The top's figures are those of its final
+layout, whose route keeps every crossing off M5 in the channels (section
+Sign-off); its first layout read 154.29 mW in all, 13.89 mW of its own. The top counts all four channels at
 the channel's own workload; in the top's workload channels 0, 1 and 3
 enable their banks less often (specification, section SRAM power), so the
 figure is above what the top's workload alone would give.
@@ -280,9 +285,13 @@ kept and the five spare flops excepted by name.
 Sign-off
 --------
 
-Whole runs with ``--record``, one at a time, on the layouts of commit 3abb118
-(flow and scripts as committed; later commits change the floorplan check's
-starting figure for the channel, the documents and the records):
+Whole runs with ``--record``, one at a time. The partitions and
+dpd_channel_eco were run on the layouts of commit 3abb118 (flow and scripts
+as committed; later commits up to a4ca363 change the floorplan check's
+starting figure for the channel, the top's route, the documents and the
+records, and leave the partitions' layouts as they are). The two tops were
+run again on the top's final layout, from commit a4ca363, whose route blocks
+M3 and M5 over the channels between partitions (below):
 
 .. list-table::
    :header-rows: 1
@@ -304,11 +313,11 @@ starting figure for the channel, the documents and the records):
      - +10.4 ps
      - power 15.12 mW; IR VDD 0.58%, VSS 0.63%
    * - alphecca_dpd
-     - SIGNOFF OPEN
-     - +3.5 ps
-     - +14.5 ps
-     - power 154.30 mW (goal at most 160: passed); IR VDD 0.41%, VSS
-       0.47%; electrical open: rebuffer1703/A 322.1 ps of slew at SS
+     - SIGNOFF PASS
+     - +16.2 ps
+     - +12.9 ps
+     - power 153.65 mW (goal at most 160: passed); IR VDD 0.39%, VSS
+       0.47%; worst slew rebuffer1661/A 185.7 ps at SS (limit 320)
    * - dpd_channel_eco
      - SIGNOFF PASS
      - +24.4 ps
@@ -316,18 +325,40 @@ starting figure for the channel, the documents and the records):
      - power 31.33 mW; frozen check passed, cells added, removed, moved and
        resized 0
    * - alphecca_dpd_eco
-     - SIGNOFF OPEN
-     - +3.5 ps
-     - +14.5 ps
-     - power 154.39 mW; the same open slew pin as revision 1's top
+     - SIGNOFF PASS
+     - +16.2 ps
+     - +12.9 ps
+     - power 153.75 mW (goal passed); IR VDD 0.39%, VSS 0.47%; worst slew
+       as revision 1's top
 
 The last lines of the runs::
 
     SIGNOFF PASS dpd_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dpd_estimator: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN alphecca_dpd (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS alphecca_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS dpd_channel_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN alphecca_dpd_eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS alphecca_dpd_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's channels
+~~~~~~~~~~~~~~~~~~
+
+The first top layout of 1.3 (commit 3abb118) ended in SIGNOFF OPEN at both
+tops, with setup +3.5 ps, hold +14.5 ps and 154.30 / 154.39 mW: one pin,
+rebuffer1703/A, read 322.1 ps of slew at SS against 320 ps. Its net was bit
+219 of the receive bus. Placement repair had put the run's buffers in the
+bands above and below the channel between u_chan1 and u_chan2 (x 186.6 and
+181.7 um), and the router drew the 247 um between them up M5 in the channel
+(x 181.98 um), where M7 over u_chan2 was crowded. The flow's timer read
+213 ps on it. Counted from the final DEF, 75 nets ran more than 30 um up a
+channel, 24 of them on M5. Since no partition pin faces a channel (all lie on
+the north and south edges), only such crossings use the vertical layers
+below M7 there. The top's route stage now blocks M3 and M5 over each
+channel's whole height (flow/alphecca_dpd_route.tcl, commit a4ca363). On the
+rebuilt top 61 nets run up a channel, all on M7; the ECO stage found 7 slew
+misses against its 208 ps and left none (1 before), ended at +6.4 ps in the
+flow's timer (+4.6 before), and sign-off's worst slew is 185.7 ps. Only the
+top's route and later stages were run again; its placement and tree are
+those of the first layout.
 
 Failed runs on the way, each read:
 
@@ -344,11 +375,12 @@ Failed runs on the way, each read:
   322.1 ps), three and five times the M7 spacing (322.1 ps), twice the width
   on M5 and M7 (330.1 and 327.6 ps), ten times the M5 spacing (the net left
   M5 but two other bits went to 338.7 and 332.9 ps). The first is kept, and
-  the pin is listed in signoff/pending. After the records, one more trial
+  the pin was listed in signoff/pending. After the records, one more trial
   (not kept): the route stage gave every crossing whose pins all lie in a
   channel (54 nets) ten times the M5 spacing; the ECO stage then found 29
   nets over its 208 ps and left 5, and sign-off read 458.9 ps at TT on
-  rebuffer1720/A.
+  rebuffer1720/A. The pin was closed by blocking M3 and M5 over the
+  channels (section The top's channels), and the row left signoff/pending.
 - make checks, early: flat timing of the 1.3 top failed hold at SS (-4.4 ps,
   a cfg_out_ready input into u_decoder.queue[1][15], with the block's mean
   clock arrival in the partitions 76 ps before the top's registers), and of
@@ -362,11 +394,15 @@ Failed runs on the way, each read:
 Checks
 ------
 
-``make -k -j3 checks checks-eco`` after the record runs passed, in 744 s:
-scan shift through every chain, four-state reset, equivalence of
-every level of both revisions, flat timing one corner a session (revision 1:
-setup +3.7 ps at SS, hold +10.4 at SS and +9.6 at FF; revision 2: +3.6, +10.3
-and +9.6), the NCO loop's clock branch on both channels, the SRAM gates'
+``make -k -j3 checks checks-eco`` on the rebuilt top (commit a4ca363's
+layouts) passed: scan shift through every chain, four-state reset,
+equivalence of every level of both revisions, flat timing one corner a
+session (revision 1: setup +6.8 ps at SS, hold +5.8 at SS and +9.7 at FF;
+revision 2: +6.3, +5.9 and +9.6; on the first top layout +3.7, +10.4, +9.6
+and +3.6, +10.3, +9.6; the worst hold path at SS of revision 1, read in
+a separate run of the same script with its hold paths printed, is a cfg
+input port into u_decoder.queue[0][24]), the NCO loop's clock branch on
+both channels, the SRAM gates'
 assertion failing on sources with every gate's enable tied high, and the IR
 runs with the SRAM floor and their sum:
 
@@ -389,7 +425,7 @@ runs with the SRAM floor and their sum:
    * - alphecca_dpd_ir (partitions at 40.241 and 24.038 mW)
      - 0.509%
      - 0.607%
-     - 198.90 mW
+     - 198.25 mW (first top layout: 198.90 mW, the same drops)
    * - sum, partition plus top (limit 2.0%)
      - 1.701%
      - 1.363%
@@ -398,7 +434,8 @@ runs with the SRAM floor and their sum:
 Revision 2's IR runs read the same figures (dpd_channel_eco_ir 1.192% and
 0.756%, alphecca_dpd_eco_ir 0.509% and 0.607%). The signed-off runs, at the
 workload's own power, read the same partition drops (the worst cell of the
-channel lies away from the SRAMs) and 0.41% and 0.47% at the top.
+channel lies away from the SRAMs) and 0.39% and 0.47% at the top (0.41%
+and 0.47% on the first top layout).
 
 ``make check-cases`` afterwards: every bad case failed as expected, the new
 one included (ir_sram_floor: a configuration that adds 0 mW to the SRAMs
@@ -408,14 +445,40 @@ clock of 600 ps read as passed although SS failed (-84.5 ps); the combined log
 now carries one total line (tools/checks.mk).
 
 CI: .ci/run from a fresh clone of commit 35032d8 with an empty HOME, held to 7
-of the 15 cores beside sign-off runs, passed in 1,149 s.
+of the 15 cores beside sign-off runs, passed in 1,149 s; for the release
+commit see section Release run.
 
 Release run
 -----------
 
-Not run. Its bars allow nothing open, and the top of both revisions has the
-open slew pin of section Sign-off, so ``make release`` would end in SIGNOFF
-FAIL at alphecca_dpd. Release 1.3 is not made.
+Release 1.3 is commit b602ee1. One ``make release`` from a fresh clone of
+that commit, with the specification's locked folder beside it and an empty
+build folder, ended with status 0 in 7,369 s. Every level of both revisions
+ended in SIGNOFF PASS under the release bars, the lock and record checks
+judged (record: every main figure within 2% of runs/signoff.csv):
+
+.. code-block:: text
+
+    SIGNOFF PASS dpd_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpd_estimator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alphecca_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dpd_channel_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS alphecca_dpd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures equal those of section Sign-off (setup / hold: dpd_channel
++32.0 / +9.9 ps, dpd_estimator +30.8 / +10.4, alphecca_dpd +16.2 / +12.9,
+dpd_channel_eco +24.4 / +9.9, alphecca_dpd_eco +16.2 / +12.9; power 31.32,
+15.12, 153.65, 31.33 and 153.75 mW). ``make checks`` and ``make checks-eco``
+in the same run passed, with the flat timing and IR figures of section
+Checks. Each of the five rebuilt GDS files equals the one signed off in the
+working tree byte for byte (SHA-256 compared).
+
+CI: .ci/run from a fresh clone of commit fbe15bf (the release commit and the
+CI change below), with only the system directories on PATH, an empty HOME
+and 7 of the 15 cores beside the release run, passed in 1,011 s. Its first
+try, from b602ee1, stopped after 2 s: the system Python refuses pip installs
+(externally managed), and .ci/run now falls back to the distribution's numpy
+and pytest and fails at once if either cannot be imported.
 
 Before and after
 ----------------
@@ -433,13 +496,13 @@ Before and after
    * - sustained power at SS, whole block
      - at most 160 mW (release 1.3)
      - 215.3 mW (revision 2: 215.4)
-     - 154.3 mW
-     - 154.4 mW
+     - 153.7 mW
+     - 153.7 mW
      - sign-off power check, goal of the top's configurations
    * - power per level: A / B / top's own
      - none given
      - 43.7 / 27.9 / 12.5 mW
-     - 31.3 / 15.1 / 13.9 mW
+     - 31.3 / 15.1 / 13.3 mW
      - 31.3 / B as revision 1 / as revision 1
      - sign-off; SRAM views typical only, so estimates
    * - sustained samples per cycle per channel
@@ -463,21 +526,21 @@ Before and after
    * - setup slack at SS, A / B / top
      - at least 0
      - +30.9 / +32.3 / +16.2 ps
-     - +32.0 / +30.8 / +3.5 ps
-     - +24.4 / B as revision 1 / +3.5 ps
+     - +32.0 / +30.8 / +16.2 ps
+     - +24.4 / B as revision 1 / +16.2 ps
      - sign-off
    * - hold slack, A / B / top
      - at least 0
      - +6.9 / +10.1 / +10.2 ps
-     - +9.9 / +10.4 / +14.5 ps
-     - +9.9 / B as revision 1 / +14.5 ps
+     - +9.9 / +10.4 / +12.9 ps
+     - +9.9 / B as revision 1 / +12.9 ps
      - sign-off
    * - electrical (slew, load)
      - within the library's limits
      - met
-     - A and B met; top: one pin at 322.1 ps against 320 ps at SS, open
-     - A met; top as revision 1, open
-     - sign-off, signoff/pending
+     - met (top: worst slew 185.7 ps at SS)
+     - met
+     - sign-off
    * - NCO loop, worst setup path at SS
      - at least 0, no register in the loop
      - +35.1 ps, registers split 62/18 over two branches
@@ -487,8 +550,8 @@ Before and after
    * - static IR drop, A / B / top (VDD, VSS), workload's own power
      - 1.2% / 1.2% / 0.8%
      - 0.93, 0.80% / 0.52, 0.60% / 0.59, 0.66%
-     - 1.19, 0.76% / 0.58, 0.63% / 0.41, 0.47%
-     - A 1.19, 0.76% / B as revision 1 / top 0.41, 0.47%
+     - 1.19, 0.76% / 0.58, 0.63% / 0.39, 0.47%
+     - A 1.19, 0.76% / B as revision 1 / top 0.39, 0.47%
      - sign-off
    * - static IR drop, partition plus top, 3 mW or more per SRAM
      - 2.0% per rail
@@ -499,20 +562,20 @@ Before and after
    * - flat timing across the hierarchy, one corner a session
      - no negative slack
      - setup +7.3 ps (SS), hold +20.8 (SS), +9.6 (FF), both corners loaded
-     - setup +3.7 ps (SS), hold +10.4 (SS), +9.6 (FF)
-     - setup +3.6 ps (SS), hold +10.3 (SS), +9.6 (FF)
+     - setup +6.8 ps (SS), hold +5.8 (SS), +9.7 (FF)
+     - setup +6.3 ps (SS), hold +5.9 (SS), +9.6 (FF)
      - same checks
    * - SLVT share per level
      - at most 28%
      - A 21.5%, B 16.7%, top 24.9%
-     - A 20.0%, B 15.2%, top 26.0%
+     - A 20.0%, B 15.2%, top 25.6%
      - A 20.0%, top as revision 1
      - flow reports
    * - cells as placed, logic (spares apart)
      - about 340,000
      - 4 x 61,042 + 64,085 + 13,324 = 321,577
-     - 4 x 64,223 + 64,402 + 14,692 = 336,002
-     - 4 x 64,291 + 64,402 + 14,692 = 336,274
+     - 4 x 64,223 + 64,402 + 14,418 = 335,712
+     - 4 x 64,291 + 64,402 + 14,418 = 335,984
      - flow reports
    * - spare cells
      - about 1% of each level's cells
