@@ -45,7 +45,12 @@ read_sdc -read_dir /opt/signoff constraints/${design}_func.sdc
 # port budgets count from the registers' clock, so synthesis takes the clock as arriving there
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out/synth_stages
+# High effort builds at medium and high and keeps the better. A single medium draw of the flat
+# channel moved its area by up to 3% with an edit elsewhere (the capture ring's clock gates
+# redrew the corrector's products). The channel's one high-effort draw still starts at 63.03%
+# in its outline, so it keeps the best of four draws, which rate within 0.5% of each other.
+set tries [expr {$design eq "dpd_channel" ? 4 : 1}]
+synthesize -effort high -tries $tries -stages $out/synth_stages
 report_results
 report_estimate > $out/synth_estimate.txt
 report_cell_usage > $out/synth_cells.txt
