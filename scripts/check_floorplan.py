@@ -13,9 +13,7 @@ KIT_LEFS = [f"{PLATFORM}/lef/asap7_tech_1x_201209.lef"] + [
 
 # targets of the specification, by level
 TARGETS = {
-    # the channel's outline is held since the RTL freeze; release 1.3's synthesis (the SRAM clock
-    # gates) starts at 64.4% in it, where 1.0 to 1.2 started at 63% (specification, section Sizes)
-    "dpd_channel": {"utilization": 0.644, "chains": 8, "top_layer": "M6"},
+    "dpd_channel": {"utilization": 0.63, "chains": 8, "top_layer": "M6"},
     "dpd_estimator": {"utilization": 0.62, "chains": 8, "top_layer": "M6"},
     "alphecca_dpd": {"chains": 46, "top_layer": "M7", "aspect": 1.6, "channel_max": 10.0},
 }
