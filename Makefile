@@ -105,7 +105,7 @@ build/%/views.done: build/%/views.stamp build/%/final.gds
 	cp build/$*/final.gds build/$*/views/$*.gds
 	touch $@
 
-$(foreach level,$(LEVELS),$(eval $(addprefix build/$(level)/views/$(level),.lef .gds _SS.lib _TT.lib _FF.lib): build/$(level)/views.done ;))
+$(foreach level,$(LEVELS),$(eval $(addprefix build/$(level)/views/$(level),.lef .gds _SS.lib _TT.lib _FF.lib _SS.arrival): build/$(level)/views.done ;))
 
 # the hand-off set: views, netlist, extracted parasitics and constraints
 build/%/handoff.done: build/%/views.done

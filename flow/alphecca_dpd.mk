@@ -7,16 +7,20 @@ LEVELS += $(top)
 export BLOCKS = $(if $(filter build/$(top)/%,$@),$(top_blocks))
 # spaced wires for the nets that cross the partitions, in the top's own routing alone
 export PRE_GLOBAL_ROUTE_TCL = $(if $(filter build/$(top)/routed.odb,$@),flow/$(top)_route.tcl)
+# the partitions' clock pins brought to the top's registers, in the top's own clock tree and ECO alone
+export POST_CTS_TCL = $(if $(filter build/$(top)/cts.odb,$@),flow/$(top)_cts.tcl)
+export ECO_TCL = $(if $(filter build/$(top)/eco.odb,$@),flow/$(top)_eco.tcl)
 top_views := $(foreach block,$(top_blocks),build/$(block)/views/$(block).lef $(foreach corner,SS TT FF,build/$(block)/views/$(block)_$(corner).lib))
 top_gds := $(foreach block,$(top_blocks),build/$(block)/views/$(block).gds)
+top_arrivals := $(foreach block,$(top_blocks),build/$(block)/views/$(block)_SS.arrival)
 
 # the top reads the partitions' abstracts and timing views from synthesis on
 build/$(top)/synth.stamp: $(top_views)
 build/$(top)/floorplan.stamp: flow/$(top)_pdn.tcl $(top_views)
 build/$(top)/place.stamp: $(top_views)
-build/$(top)/cts.stamp: $(top_views)
+build/$(top)/cts.stamp: flow/$(top)_cts.tcl flow/partition_clock.tcl $(top_arrivals) $(top_views)
 build/$(top)/route.stamp: flow/$(top)_route.tcl $(top_views)
-build/$(top)/eco.stamp: $(top_views)
+build/$(top)/eco.stamp: flow/$(top)_eco.tcl flow/partition_clock.tcl $(top_arrivals) $(top_views)
 build/$(top)/finish.stamp: $(top_views)
 build/$(top)/gds.stamp: $(top_gds)
 

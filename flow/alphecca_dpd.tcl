@@ -68,11 +68,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_cluster_size 24
 set cts_cluster_diameter 30
-# Flat timing across the hierarchy found input-port hold at the top's registers 25 to 30 ps worse
-# than the top's own run at SS (the block's mean clock arrival lies in the partitions, some 76 ps
-# before the top's registers): a top input into u_decoder.queue at -3.4 ps. The top repairs hold
-# to 20 ps.
-set hold_margin 20
+set hold_margin 10
 # The ECO stage judges slew against 65% of the library's 320 ps. Sign-off read two of the top's
 # pins at 320.3 and 328.9 ps, ends of long nets (one of 5.0 kOhm and 33 fF, the same in both
 # extractions) that the flow's timer put at 208 and 221 ps: its wire model gives long nets about

@@ -172,6 +172,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+hook ECO_TCL
 set unpad_nets {}
 if {[llength $unpad]} {
   set ends {}

@@ -42,6 +42,10 @@ if {[file exists $build/final.spef]} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $build/views/${design}_$view_corner.lib
+# the mean clock arrival at this block's registers, at which the top aims its own registers
+set arrival [open $build/views/${design}_$view_corner.arrival w]
+puts $arrival [format %.1f [mean_clock_arrival clk_tx]]
+close $arrival
 if {$view_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
 }
