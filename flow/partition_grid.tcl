@@ -8,7 +8,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+# one more VDD strap along the west edge, because the pattern puts VDD's first M5 strap 4.05 um in
+# from the west core edge and the row ends would draw their current along the M1 and M2 rails
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 0.54 -nets VDD -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7 -extend_to_boundary
+# one more VDD strap over the bottom rows, because the pattern leaves VDD's lowest strap 8.1 um above
+# the south core edge, where the channel's DAC output stage stands
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 0.81 -nets VDD -number_of_straps 1 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

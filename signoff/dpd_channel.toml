@@ -144,6 +144,7 @@ against = "mean"
 # feed points where the top's M7 straps cross the M6 supply pins, every 9.6 um along each, written by scripts/power_sources.py from the floorplan
 [power]
 sources.VDD = [
+  ["M6", 4.896, 1.890], ["M6", 14.496, 1.890], ["M6", 24.096, 1.890], ["M6", 33.696, 1.890], ["M6", 43.296, 1.890], ["M6", 52.896, 1.890], ["M6", 62.496, 1.890],
   ["M6", 4.896, 246.780], ["M6", 14.496, 246.780], ["M6", 24.096, 246.780], ["M6", 33.696, 246.780], ["M6", 43.296, 246.780], ["M6", 52.896, 246.780], ["M6", 62.496, 246.780],
   ["M6", 4.896, 235.980], ["M6", 14.496, 235.980], ["M6", 24.096, 235.980], ["M6", 33.696, 235.980], ["M6", 43.296, 235.980], ["M6", 52.896, 235.980], ["M6", 62.496, 235.980],
   ["M6", 4.896, 225.180], ["M6", 14.496, 225.180], ["M6", 24.096, 225.180], ["M6", 33.696, 225.180], ["M6", 43.296, 225.180], ["M6", 52.896, 225.180], ["M6", 62.496, 225.180],
