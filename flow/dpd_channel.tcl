@@ -22,6 +22,9 @@ set nco_cells {u_loop.*}
 set nco_centre 0.49
 set nco_size 24
 
+# ports that revision 2 reads at their buffers
+set plain_port_buffers {hop_*}
+
 # scan
 set scan_chains {clk_tx 8 0}
 set scan_exclude {}

@@ -62,6 +62,19 @@ puts "place: $gates SRAM clock gates beside their macros' clock pins"
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# The smallest buffer, which buffer_ports takes, is a hold delay cell (HB1xp67). Ports that a later
+# patch reads at their buffer (plain_port_buffers) get a plain one, since on one base that cell
+# stayed on hop_profile[0] and put some 80 ps on revision 2's hop_profile path.
+if {[info exists plain_port_buffers]} {
+  foreach port [get_ports $plain_port_buffers] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      set buffer [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {[string match HB* [[$buffer getMaster] getName]]} {
+        $buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+      }
+    }
+  }
+}
 repair_design
 
 # setup repair at both corners
