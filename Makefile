@@ -163,3 +163,15 @@ early-%: build/%/placed.odb
 	signoff run signoff/$*.toml --early build/$*/placed.def
 
 FORCE:
+
+# The top's one surviving mutant (the feedback ring's retry_valid held at 0) proved equal to the
+# design after a reset of the specified length, and the same proof seen to fail on a mutant that
+# leaves reset with retry_valid at 1.
+.PHONY: check-retry-proof
+check-retry-proof:
+	bash scripts/prove_retry_reset.sh survivor
+	@mkdir -p build/formal_retry; status=0; bash scripts/prove_retry_reset.sh check > build/formal_retry/check.out 2>&1 || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q 'check=FAIL' build/formal_retry/check.out; then echo "PASS retry proof: fails on the check mutant"; \
+	  else cat build/formal_retry/check.out; echo "FAIL retry proof: the check mutant was not told apart"; exit 1; fi
+checks: check-retry-proof
+ci: check-retry-proof

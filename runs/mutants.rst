@@ -70,3 +70,37 @@ Survivors left
 Revision 2 was drawn the same way on the patched copy. Its channel run left the
 same three channel survivors as revision 1, and its top run the feedback
 ring's retry branch, with the same reasons.
+
+The top's survivor of releases 1.2 and 1.3
+------------------------------------------
+
+From release 1.2 the top's draw leaves one survivor of the control class
+(survivor 96): in ``u_est.u_fb_ring`` the value that the non-reset branches
+give ``retry_valid`` is held at 0, so the feedback ring never retries an
+estimator read that loses its bank to a capture write. The reset value of
+``retry_valid`` is not changed. The mutant is equivalent to the design. The
+estimator reads the feedback ring only in an iteration, which starts only
+when the ring is frozen, no arm is on its way and no write is pending, so in
+the design too ``retry_valid`` stays 0 from the first cycle after reset on.
+
+``make check-retry-proof`` (scripts/prove_retry_reset.sh, with the harness in
+tests/cases/formal) proves it. A miter holds the estimator's ring control and
+sequencer, the ring and the mutated ring, all from an arbitrary state. It
+holds the ring's reset for the specified 32 cycles, then gives both rings the
+same free inputs, and proves by k-induction (72 solver steps, Yices) that
+their outputs and every pin of their memories stay equal, and that no
+feedback read is issued while a capture write is pending. A cover shows a
+served feedback read after reset. The proof passed in 23 s. The same proof on
+a mutant that leaves reset with ``retry_valid`` at 1 fails in the first cycle
+after reset, which the same make target checks. With the estimator's reads
+left free, the ring alone is not equivalent: a read that meets the first
+capture write in its bank is retried by the design and dropped by the mutant.
+
+The proof covers the feedback ring in the estimator with its register block
+and input registers as free inputs. It does not cover the channel rings, the
+reset synchronizers (the ring's reset is driven directly) or the real
+memories (both rings read one free word, which is sound only because their
+memory pins are proved equal). It runs on the RTL, with the mutant written as
+an edit of rtl/capture_ring.sv, not on sign-off's mutated netlist. By the same
+proof the feedback ring's retry logic is never used after reset. It is left as
+it is, since this release changes no function.
