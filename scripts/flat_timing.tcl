@@ -45,6 +45,31 @@ foreach netlist $netlists {
   read_verilog $netlist
 }
 
+# Port budgets count from the mean clock arrival at the registers (interface document, Top-level
+# ports). The constraints take that as a reference pin, the register nearest the mean. Flat, that
+# register lies in a partition, and its derated clock path shares only the root with the top's
+# registers, so the reference came 30 ps after the mean at SS. Here the reference is the mean
+# itself: a virtual clock for each clock, with the mean arrival of every register as its latency
+# and the clock's own uncertainty.
+proc port_reference {clock corner} {
+  set virtual ${clock}_mean
+  if {![llength [get_clocks -quiet $virtual]]} {
+    create_clock -name $virtual -period [get_property [get_clocks $clock] period]
+    set_clock_latency [mean_clock_arrival $clock] [get_clocks $virtual]
+    lappend ::mean_clocks $clock
+  }
+  list -clock $virtual
+}
+proc mean_clock_uncertainty {file} {
+  set text [read [set stream [open $file]]]
+  close $stream
+  foreach clock $::mean_clocks {
+    foreach {line side value} [regexp -all -inline "set_clock_uncertainty\\s+-(setup|hold)\\s+(\\S+)\\s+\\\[get_clocks $clock\\\]" $text] {
+      set_clock_uncertainty -$side $value [get_clocks ${clock}_mean]
+    }
+  }
+}
+
 # A new link is the only way to drop one mode's constraints, and it drops the
 # parasitics too, so every mode links the design and reads them again.
 proc load_mode {mode file} {
@@ -59,8 +84,11 @@ proc load_mode {mode file} {
   }
   # port budgets count from the built clock tree
   set ::clock_tree_built 1
+  set ::port_corner flat
+  set ::mean_clocks {}
   read_sdc $file
-  set_propagated_clock [all_clocks]
+  mean_clock_uncertainty $file
+  set_propagated_clock [get_clocks [lmap clock [all_clocks] { expr {[get_property $clock is_virtual] ? [continue] : $clock} }]]
 }
 
 proc check_parasitics {mode} {
