@@ -83,6 +83,10 @@ set eco_slew_driver BUFx16f_ASAP7_75t_L
 # flat timing reads their hold up to 25 ps worse than the top's own timing
 set eco_unpad_ports {dac*_data*}
 set eco_unpad_keep 40
+# and the hop inputs, which revision 2 reads behind the channels' port buffers, keep plain buffers
+# where hold at the channels allows
+set eco_plain_inputs {hop*}
+set eco_plain_inputs_keep 10
 
 # routing
 set route_layers M2-M7
