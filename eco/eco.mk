@@ -49,12 +49,13 @@ eco_verify = python3 eco/netlist_patch.py --new $(eco_build)/synth.v --liberty $
 # patch: the change wired into spares of the signed-off channel, found by query, and the phase
 # registers' select pins moved from hop's trees to load_start's; metal only, no cell added,
 # removed, moved or resized. The patched netlist is then compared with the new one by simulation.
-$(eco_build)/patch.stamp: FORCE $(eco_build)/synth.v build/dpd_channel/final.odb build/dpd_channel/final.v build/dpd_channel/final.def build/dpd_channel/final.spef build/dpd_channel/spares.txt eco/metal_patch.py eco/avoided_spares.txt eco/netlist_patch.py eco/patch.tcl eco/path_report.tcl eco/loop_report.tcl flow/setup.tcl flow/dpd_channel.tcl constraints/dpd_channel_func.sdc tools/flow.mk
+$(eco_build)/patch.stamp: FORCE $(eco_build)/synth.v build/dpd_channel/final.odb build/dpd_channel/final.v build/dpd_channel/final.def build/dpd_channel/final.spef build/dpd_channel/spares.txt eco/metal_patch.py eco/avoided_spares.txt eco/netlist_patch.py eco/patch.tcl eco/leaf_arrival.tcl eco/path_report.tcl eco/loop_report.tcl flow/setup.tcl flow/partition_clock.tcl flow/dpd_channel.tcl constraints/dpd_channel_func.sdc tools/flow.mk
 	$(stamp)
 $(eco_build)/patched.odb: $(eco_build)/patch.stamp
+	$(call eco_layout,leaf_arrival)
 	python3 eco/metal_patch.py --base build/dpd_channel/final.v --base-def build/dpd_channel/final.def --liberty $(eco_liberty) \
 	  --tcl $(eco_build)/patch_edits.tcl --log $(eco_build)/metal_patch.log --aliases $(eco_build)/aliases.txt \
-	  --avoid eco/avoided_spares.txt > /dev/null
+	  --avoid eco/avoided_spares.txt --arrival $(eco_build)/leaf_arrival.txt > /dev/null
 	$(call eco_layout,patch)
 	$(eco_verify) --verify $(eco_build)/patched.v $(eco_aliases) > $(eco_build)/patch_verify.log
 	cat $(eco_build)/patch.rpt
