@@ -12,7 +12,7 @@ start = "build/dpd_channel/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 # the five spare flops that eco/metal_patch.py takes (its aliases list names them): the other spares'
 # places and sizes stay under the cells goals below
-except = ["spare_t19_17", "spare_t22_17", "spare_t18_17", "spare_t21_18", "spare_t31_18"]
+except = ["spare_t19_18", "spare_t16_17", "spare_t18_17", "spare_t15_18", "spare_t31_17"]
 reason = "the continuous-phase bit of each profile and hop_plain are spare flops that keep their names, cells and places; their clock pins join existing leaves, so the clock tree gains them as sinks"
 
 # size of the ECO: metal only, so no cell of the base is added, removed, moved or resized
