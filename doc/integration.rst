@@ -258,8 +258,9 @@ IR figure assumes.
    * - static IR drop inside the block, fed at those crossings
      - 2.0% of the supply at most (1.2% in a partition plus 0.8% in the top)
    * - power in the sustained workload at SS
-     - 153.7 mW (release 1.3, revision 1 sign-off run; 215.3 mW in release
-       1.2), an estimate because the SRAM views are typical only. The 20
+     - 153.35 mW (release 1.4, revision 1 sign-off run; 153.7 mW in release
+       1.3, 215.3 mW in release 1.2), an estimate because the SRAM views are
+       typical only. The 20
        SRAMs' clocks are gated by their banks' chip enables, so the figure
        follows how often the rings are written and read: a register read
        streaming a ring during a capture can bring a macro to about 2.6 mW,

@@ -570,9 +570,15 @@ Clocks
 
 The clocks are asynchronous, and no functional signal crosses between them.
 clk_tx enters at the centre of the north edge, and the top's tree in the north
-band feeds each partition's clock pin and the top's registers, balanced against
-the insertion delay that each partition's Liberty states. Inside a partition,
-the SRAM clock pins hang on the register tree. clk_rx enters at the centre of
+band feeds each partition's clock pin and the top's registers. The tree builder
+balances a partition's pin against the longest insertion delay of its Liberty
+view, which puts the top's registers at the partition's latest registers, some
+20 to 45 ps after the mean of its registers at SS. Port budgets count from the
+mean clock arrival at the registers, so the top's clock tree stage then puts
+buffers in front of each partition's clock pin until the partition's registers,
+at the mean arrival that its view set records, arrive with the top's own, and
+its ECO stage sizes these buffers again on extracted wires. Inside a
+partition, the SRAM clock pins hang on the register tree. clk_rx enters at the centre of
 the south edge and climbs the channel between u_chan1 and u_chan2 to the north
 band.
 
@@ -781,9 +787,9 @@ A partition's area is S / U + M, where S is its standard-cell area after
 synthesis, U its starting utilization (A 63%, B 62%) and M the area of its
 SRAM column with the keep-out around it. Utilization counts the standard cells
 over the core outside the SRAMs and their keep-outs. The outlines are held
-since the RTL freeze; from release 1.3 the channel's synthesis (with the SRAM
-clock gates, and the loop synthesized anew) starts at 64.4% in the same
-outline, and the floorplan check holds it to that figure within 1%. A fakeram_256x64 is 16.72
+since the RTL freeze. The floorplan check measures the starting figure as
+cells, taps and SRAMs over the whole core, which the table gives, and holds
+each partition within one point of its U. A fakeram_256x64 is 16.72
 x 42.00 um, and the column of four with a 2.16 um keep-out is 21.04 x 185.28
 um, so M is 3,898 um^2 in each partition. Both partitions have the same height
 H, and each width is its area over H.
@@ -805,7 +811,7 @@ which keeps the row centred. H is chosen so that the column pitch is a whole
 number of strap pitches with the channel inside its limits.
 
 The first estimate takes 0.16 um^2 for each synthesized cell. The layout
-column gives the outlines as built and signed off.
+column gives the outlines as built and signed off in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -816,16 +822,16 @@ column gives the outlines as built and signed off.
      - Layout
    * - S_A, standard-cell area of A
      - 10,880 um^2
-     - 7,150 um^2 (55,051 cells synthesized)
+     - 6,522 um^2 by the cells' LEF sizes (54,465 cells synthesized)
    * - core of A outside its SRAM column
      - 21,170 um^2 at 63%
-     - 62.6% of 15,921 um^2 of core at the floorplan
+     - 62.7% of 15,921 um^2 of core at the floorplan
    * - S_B, standard-cell area of B
      - 7,840 um^2
-     - 7,720 um^2 (60,347 cells synthesized)
+     - 7,043 um^2 by the cells' LEF sizes (59,749 cells synthesized)
    * - core of B outside its SRAM column
      - 16,540 um^2 at 62%
-     - 61.9% of 16,983 um^2 of core at the floorplan
+     - 61.7% of 16,983 um^2 of core at the floorplan
    * - partition height H
      - 252.0 um
      - 247.86 um
@@ -852,8 +858,8 @@ column gives the outlines as built and signed off.
      - 31.56 um, 36.10 um
    * - total cells as placed
      - 338,000
-     - 4 x 61,000 + 64,109 + 14,144 = 322,253 after routing (revision 2:
-       4 x 61,080 + 64,109 + 14,144 = 322,573)
+     - 4 x 60,483 + 63,704 + 13,436 = 319,072 after routing (revision 2:
+       4 x 60,554 + 63,704 + 13,436 = 319,356)
 
 The size target is the requirements' estimate of about 340,000 cells as
 placed (A about 68,000, B about 49,000, the top about 17,000), and the last
@@ -862,7 +868,7 @@ row of the table measures it. The planned sizes in the sign-off limits (cells
 synthesized netlist at twice its estimate. Synthesis settings alone move the
 count by about half (register policy, adder mapping, Vt mix), so the ceiling
 leaves room for them, and the sign-off size check admits up to 1.5 times the
-ceiling. The measured synthesized counts (55,051 and 60,347) lie well inside
+ceiling. The measured synthesized counts (54,465 and 59,749) lie well inside
 it.
 
 A channel's north edge west of its SRAM column is shared out by interface:
@@ -1045,7 +1051,14 @@ Power grid and IR drop
 
 Each partition has the kit's followpin rails on M1 and M2 and straps on M5 and
 M6. Its M6 straps span the partition's full width, VDD and VSS alternating
-every 5.4 um, and are its only power pins. The partitions have no M7. The
+every 5.4 um, and are its only power pins. The core is 45.5 of these steps
+tall, so one rail must end 8.1 um from an edge, and in this pattern that rail
+is VDD at the south edge, where the channel's DAC output stage stands. One
+more VDD strap, 1.89 um above the partition's origin, therefore feeds the
+bottom rows, and the top's M7 straps cross it as they cross the others. The
+M5 pattern likewise puts VDD's first strap 4.05 um in from the west core edge,
+so one more VDD M5 strap stands 0.54 um inside that edge. The partitions have
+no M7. The
 top's M7 straps are 0.544 um wide, the widest the rules allow, with one VDD and
 one VSS strap in every 9.6 um pitch, at 4.896 um and 5.696 um from each
 partition's origin. They drop onto the partitions' M6 pins wherever they cross
@@ -1123,25 +1136,22 @@ only, so these figures are estimates.
 
    * - Figure
      - Release 1.2
-     - Release 1.3
+     - Release 1.4
    * - one SRAM, the partition's own workload
      - 3.94 to 3.97 mW
-     - 0.773 to 0.783 mW
-   * - added to each SRAM for IR
-     - 0 mW
-     - 2.23 mW (lowest SRAM 3.003 mW)
+     - 0.773 to 0.781 mW
    * - dpd_channel total
      - 43.7 mW, 15.8 mW of it in the SRAMs
-     - 31.3 mW, 3.1 mW of it in the SRAMs
+     - 31.4 mW
    * - dpd_estimator total
      - 27.9 mW, 15.8 mW of it in the SRAMs
-     - 15.1 mW, 3.1 mW of it in the SRAMs
+     - 15.2 mW
    * - alphecca_dpd total, sustained workload at SS
      - 215.3 mW
-     - 153.7 mW (target: at most 160 mW)
+     - 153.35 mW (target: at most 160 mW, and no more than release 1.3's 153.7 mW)
 
-The figures of release 1.3 come from the sign-off runs recorded in
-runs/signoff.csv (runs/release_1_3.rst, section Power); the top counts each
+The figures of release 1.4 come from the sign-off runs recorded in
+runs/signoff.csv (runs/release_1_4.rst, section Power); the top counts each
 partition with the power of its own run.
 
 RTL freeze

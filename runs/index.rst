@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command on 2026-12-23 or 24.
+Each row is one run of the flow or of the sign-off command on 2026-12-23, 24 or 25.
 Slack is the worst at SS for setup and at FF for hold, from the flow's stage
 report unless the row names a sign-off run. Area is the standard-cell area
 without fill and taps. The records below the table give the cause and fix of
@@ -291,6 +291,43 @@ each run that decided something.
      - 0 (no other net moved)
      - 57 spares, 0 cells added
 
+   * - A and B, synthesis of the 1.2, 1.3 and 1.4 texts at medium and high effort, single and best of four
+     - working tree before e783912
+     - synthesis
+     - 0 to -133 (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - A 53,058 to 58,390 cells, B 57,034 to 61,339
+   * - A revision 2 on the 1.4 base, patch trials
+     - working tree before 78b67c6
+     - views
+     - -57.5 to +8.7 (hop_profile path)
+     - 0 to -690
+     - -10.1 to +13.3 (FF)
+     - none
+     - 0 (patched nets only)
+     - 65 to 70 spares, 0 cells added
+   * - top with the partitions aligned, flat timing before the reference change
+     - working tree before f804502
+     - final, flat timing
+     - -4.0 (rev. 1), -55.1 (rev. 2), flat
+     - -11.6, -180.9
+     - +21.9 (SS), +10.0 (FF)
+     - none
+     - 0
+     - 13,436 cells, 459 spares
+   * - every level of both revisions, release 1.4 candidate, recorded
+     - aeeb1aa (layouts of 78b67c6)
+     - SIGNOFF PASS (all five)
+     - +6.2 (top)
+     - 0
+     - +9.8 (A)
+     - none
+     - 0
+     - 319,072 and 319,356 cells, 4,819 and 4,535 spares
+
 Records
 -------
 
@@ -311,3 +348,4 @@ Records
    release_1_1
    release_1_2
    release_1_3
+   release_1_4
