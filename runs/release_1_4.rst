@@ -396,8 +396,12 @@ worst setup path at SS on the base is +40.4 ps by the flow's timer (u_loop.phase
 to u_loop.phase[47], the phase carry), against +43.5 ps in release 1.3 and
 +40.9 ps in release 1.0, so it misses 1.0's figure by 0.5 ps. The loop was
 synthesized anew by the four-draw build (3,024 cells against 3,122) and placed
-anew, and holds 133 SLVT cells against 173. The cause was not traced further
-in this release, and the miss stands in signoff/pending. After revision 2's
+anew. Against 1.3's worst path (phase[15] to phase[47]) the data path from the
+clock pin is 6.7 ps longer (607.2 ps against 600.5 ps, the carry now running
+through full adders and majority gates), and the launch and capture leaves
+share less of their path, so the common-path credit falls from 31.3 to 28.1
+ps, while the launch clock comes 4.5 ps earlier. The miss stands in
+signoff/pending, and the loop was not changed in this release. After revision 2's
 patch the loop reads +41.8 ps.
 
 Revision 2 on the new base
