@@ -287,11 +287,9 @@ the top's 402 ps). A partition's registers spread over 50 to 95 ps inside it,
 and their mean lies 20 to 45 ps before its latest. Port budgets count from the
 mean clock arrival at the registers (interface document, Top-level ports),
 which in flat timing is the mean over every register of the block and lies in
-the partitions, so the top's input ports read 23 ps worse there than in the
-top's own run, whose reference is the mean over the top's own registers.
-
-The reference of the flat timing script is that definition for the block as
-a whole, so the script stays as it is, and the tree is mended:
+the partitions, so flat timing read the top's input ports 23 ps earlier, and
+their hold 23 ps worse, than the top's own run, whose reference is the mean
+over the top's own registers. The tree is mended where the offset arises:
 
 - each partition's view set records the mean clock arrival of its registers
   from its own layout (flow/views.tcl, ``_SS.arrival``);
@@ -312,6 +310,22 @@ u_chan2 and u_est, one at u_chan3). The flat means of the partitions come
 pin at the top's slew, and the flat reference lies 0.1 ps before the top's
 port registers. The top then repairs hold to 10 ps again (flow/alphecca_dpd.tcl),
 as before release 1.3.
+
+With the tree mended, flat timing still read the top's cfg input ports 27 ps
+worse than the top's own run (setup -4.0 ps at SS into u_decoder.queue). The
+interface document counts a port's budget from the mean clock arrival at the
+registers (Top-level ports: "Budgets are the largest input or output delay,
+counted from the mean clock arrival at the registers, in functional mode").
+The constraints take as reference pin the register nearest that mean. Flat,
+that register lay in the estimator behind a clock gate (u_datapath.basis5),
+whose derated late clock path reached 441 ps against the mean's 411 ps and
+shares only the root with the top's registers, so the script counted the
+budgets from 30 ps after the mean. scripts/flat_timing.tcl now takes the mean
+itself: a virtual clock for each clock, with the mean arrival of every
+register as its latency and the clock's own uncertainty. Run by hand on the
+channel's 600 ps case (tests/cases/checks), the changed script fails it
+(setup -85.9 ps at SS), and it passes the channel at its period (+23.1 ps). The top's own run and
+sign-off keep the reference pin, as the command's helper gives it.
 
 .. list-table:: Paths between the top and the partitions, SS, through the views
    :header-rows: 1
