@@ -327,6 +327,15 @@ each run that decided something.
      - none
      - 0
      - 319,072 and 319,356 cells, 4,819 and 4,535 spares
+   * - every level of both revisions, release 1.4 from a fresh clone
+     - 5af95f9
+     - SIGNOFF PASS (all five, release bars, lock judged)
+     - +6.2 (top)
+     - 0
+     - +9.8 (A)
+     - none
+     - 0
+     - 319,072 and 319,356 cells, 4,819 and 4,535 spares
 
 Records
 -------

@@ -624,6 +624,22 @@ Flat timing, one corner a session, with the port reference at the mean clock
 arrival: revision 1 setup +23.0 ps and hold +21.9 ps at SS, hold +10.0 ps at
 FF; revision 2 setup +14.8 ps, hold +21.9 ps at SS and +10.0 ps at FF.
 
+Release run
+-----------
+
+Release 1.4 is commit 5af95f9. One ``make release SIGNOFF_JOBS=10`` from a fresh
+clone of it, laid out as the project's own checkout with the locked folder
+beside it and an empty build folder, ended with status 0 in 5,167 s: SIGNOFF
+PASS at dpd_channel (+33.9 / +9.8 ps), dpd_estimator (+30.9 / +9.9 ps),
+alphecca_dpd (+6.2 / +10.4 ps, 153.35 mW), dpd_channel_eco (+11.9 / +9.8 ps)
+and alphecca_dpd_eco (+6.2 / +10.4 ps, 153.46 mW) under the release bars, with
+the lock and record checks judged, and ``make checks`` and ``make checks-eco``
+passed in the same run. All five rebuilt GDS files equal the working tree's
+signed-off ones (SHA-256). The ten sign-off jobs are a setting of the run, not
+of the design: layouts are built at the thread counts that the Makefile pins.
+A run of .ci/run from a fresh clone of 5af95f9 with only the system directories on
+PATH and an empty HOME passed in 1,159 s beside the release run.
+
 Before and after
 ----------------
 
