@@ -1191,18 +1191,23 @@ Margins
      - 262,144 (19 bits)
      - 25%
    * - channel between partitions
-     - 5.28 um
+     - 9.84 um
      - 10 um
-     - 4.72 um
+     - 0.16 um
    * - M7 supply pitch
      - 9.6 um
      - 15 um
      - 5.4 um
    * - SLVT share of cells, each level
-     - 21.0% in A after routing
+     - A 22.0%, B 14.9%, top 23.8% after routing
      - 28%
-     -
+     - 4.2 points
    * - IR drop, partition plus top
-     - 1.37% (VDD, dpd_channel plus top, sign-off runs of commit 8b959b6)
+     - 1.49% (VDD, dpd_channel plus top)
      - 2.0%
-     - 0.63%
+     - 0.51%
+
+The channel, SLVT and IR rows give release 1.4 (commit 5af95f9): its layout,
+the flow reports of its sign-off layouts and the IR sums of ``make checks`` on
+them, recorded in the run record Release 1.4, sections Checks and Before and
+after.
