@@ -355,8 +355,8 @@ high, and each fix is part of the specification.
 Known weaknesses
 ----------------
 
-The rows below were found after the reviews and stay open, but for W2, which
-release 1.3 fixes.
+The rows below were found after the reviews. W1 is settled in the interface
+document and W2 is fixed in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -376,9 +376,11 @@ release 1.3 fixes.
        at edge t may or may not see the words of port times t to t+4, so its
        value there is not checked.
      - low
-     - none. The window stays unspecified, and the model only writes cases
-       whose values agree for every write delay.
-     - not covered, cases avoid the window
+     - settled in the interface document, section Partition transfers: the
+       feedback ring's write edge and the estimator's ring read timing are
+       given there, beside the channel's.
+     - not covered by the testbench, whose model still takes the write delay
+       as a choice and whose cases avoid the window
    * - W2
      - A late fix at the top that needs a register in the west or east strip.
        34 of the top's 100 spare flops lie beyond 26 um of a clock leaf buffer

@@ -186,11 +186,19 @@ the mean clock arrival at the registers, and every minimum is 0.
      -
      - in or out 283.6
      - a register of the top, which takes 0.4 of the period
-   * - scan_in, scan_out, scan_en, test_mode in functional mode (A, B)
+   * - scan_in, scan_out in functional mode (A, B)
      - 71 (clk_tx), 83 (clk_rx)
      - 283.6
      - the chains run straight from the top pins
-   * - every port in scan shift
+   * - test_mode, scan_en (A, B)
+     - static, not timed
+     - static, not timed
+     - held by case analysis in both modes
+   * - rst_tx_n, rst_rx_n in scan shift
+     - 10,000
+     -
+     - the pins drive the reset registers directly
+   * - every other port in scan shift
      - 4,000
      - 4,000
      - 0.4 of the 100 MHz period
@@ -218,7 +226,9 @@ Clocks and resets
      - asynchronous
      - low for at least 4 clk_rx cycles
 
-The chip needs no relation between the clocks. The resets are asserted
+The chip needs no relation between the clocks. Either clock may stop low
+between two of its edges and start again. Its domain then pauses, and the
+other runs on. The resets are asserted
 asynchronously, released through synchronizers inside the block, and may be
 applied alone, together or in either order. The clock insertion delay of each
 clock, from the pin to the registers, is stated in the block's Liberty, and

@@ -181,14 +181,16 @@ is 0 ps for every port.
      - 46
      - see text
      - west
-     - 236 ps, 277 ps
+     - 71 ps, 83 ps
      - scan chains 0 to 45
 
 A reset input's budget is the largest delay from the pin to the two stages of
 its synchronizer. Scan inputs and outputs of chains 0 to 43 are timed on clk_tx
-and those of chains 44 and 45 on clk_rx, at a third of the period in functional
-mode. In shift mode every port other than the clocks is budgeted at 4.0 ns
-against the 10 ns period.
+and those of chains 44 and 45 on clk_rx, at a tenth of the period in functional
+mode. In shift mode every port other than the clocks, the resets and the scan
+controls is budgeted at 4.0 ns against the 10 ns period, and each reset pin is
+bounded at one 10 ns period. test_mode and scan_en are static in both modes and
+are not timed, so they may change only while clk_tx and clk_rx are stopped.
 
 Sample and DAC words
 --------------------
@@ -216,9 +218,11 @@ A hop is taken whether or not the word's valid bit is high. Only a hop or a
 reset loads a profile's terms into the phase loop. A register write to the
 running profile changes nothing until the next hop to that profile.
 
-A hop uses a profile as written by packets whose last word was accepted at
-cfg_in at least 32 cycles before the hop's port time. The terms that a hop
-loads from a profile written more recently than that are not specified.
+A hop to profile p with port time h uses every write to FREQ_LO_p to
+PHASE_HI_p whose data word was accepted at cfg_in at edge h-32 or earlier, and
+no such write accepted at h-4 or later. If one was accepted at an edge from
+h-31 to h-5, the start phase and terms that the hop loads are not specified.
+Writes to other profiles do not affect it.
 
 Continuous-phase hops (revision 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,9 +251,9 @@ hop loaded. A clk_tx reset clears every C_p to 0. PROF_CTRL_p reads C_p in bit
 A continuous-phase hop to the profile already running is not a null
 operation. It reloads the same terms and clears the remainder, so the phase
 afterwards lags the phase without the hop by the fraction that the remainder
-held. After any continuous-phase hop, the phase of the n-th later word is the
-hop word's lane-0 phase advanced by n (F_p + A_p / B_p) exactly, in place of
-the start phase of the plain hop.
+held. After any continuous-phase hop, the phase of the n-th later sample is
+the hop word's lane-0 phase advanced by n (F_p + A_p / B_p), exactly for A_p
+below B_p, in place of the start phase of the plain hop.
 
 Feedback and capture
 --------------------
@@ -357,17 +361,17 @@ consumed and dropped, and a read returns no data words. Unmapped addresses read
 0 and ignore writes, as do write-only registers on a read and read-only
 registers on a write.
 
-With cfg_out_ready held high, write packets are accepted one word per cycle
-with no gap, and the status word of a write is presented on cfg_out at most 8
-cycles after the write's last word is accepted. The status word of a write is
-sent only after its last data word is accepted. From the acceptance of a read
-header, cfg_in_ready stays low until the read's last data word has been
-accepted on cfg_out. A read answered by a fault status alone does not hold it.
-When cfg_out_ready is low, words wait for cfg_out, and cfg_in_ready is low in
-every cycle in which 2 or more words (status or read data) are waiting.
-No word is lost or duplicated under any pattern of cfg_out_ready. With
-cfg_out_ready held high, the last data word of a read of count registers is
-presented on cfg_out within 16 + 32 x count cycles after the header is
+The status word of a packet whose last word is accepted at edge t is presented
+on cfg_out at edge t+2 when no word waits ahead of it. A status word waits from
+edge t+1 until it is accepted. Outside reset, cfg_in_ready is high at edge e
+unless a read holds the lanes at e or 2 or more words waited after edge e-1. A
+read holds the lanes from the edge after its header is accepted to the edge at
+which its last data word is accepted. A read answered by a fault status alone
+does not hold them. With cfg_out_ready held high, write packets are therefore
+accepted one word per cycle with no gap from the first edge at which fewer than
+2 words wait. No word is lost or duplicated under any pattern of cfg_out_ready.
+With cfg_out_ready held high, the last data word of a read of count registers
+is presented on cfg_out within 16 + 32 x count cycles after the header is
 accepted, to which a read of ring words during an iteration adds its wait.
 
 Registers
@@ -546,12 +550,21 @@ while busy is not specified. The iteration takes its parameters, V and the
 write pointer in the cycle after the start, so a register write during an
 iteration applies to the next one.
 
+Let s be the edge at which the start's data word reaches the estimator (t+4
+for a word accepted at t) and N = V - wo. The est_op 1 read of coefficient i
+reaches the channel at edge s+6+i, and the est_op 0 write of coefficient i at
+edge s+N+53-2 x TAPS+i, so the last at s+N+52. A register write of SHADOW_i
+that reaches the channel at the edge of the estimator's write of i or earlier
+is overwritten by it, and a later one is kept.
+
 A start is refused, and ends at once with cycles = 1, when the feedback ring is
 not frozen (never armed included), when an arm is on its way to the rings, or
-when the block is empty (V - wo below 3). A start written while an iteration
-runs is ignored. When one EST_CTRL write sets both start and arm, the start is
-taken first. The arm then waits as an arm written during the iteration, or is
-issued at once if the start was refused.
+when the block is empty (V - wo below 3). fb_trigger presented at edge t
+freezes the feedback ring at edge t+9, so a start whose data word is accepted
+at t+5 or later finds it frozen. A start written while an iteration runs is
+ignored. When one EST_CTRL write sets both start and arm, the start is taken
+first. The arm then waits as an arm written during the iteration, or is issued
+at once if the start was refused.
 
 .. list-table:: Top registers (target 5)
    :header-rows: 1
@@ -590,14 +603,18 @@ seen at the ports as follows.
      - applies to the DAC words of every sample word with port time t-4 or
        later, and to none earlier. Every term of one DAC sample comes from one
        set.
-   * - profile register
-     - used by hops with port time t+32 or later
+   * - FREQ_LO_p to PHASE_HI_p
+     - used by every hop to the profile with port time t+32 or later, and by
+       none with port time t+4 or earlier, unless another write to the
+       profile falls between (see Hops)
    * - PROF_CTRL_p (revision 2)
      - used by hops with port time t+6 or later, and by none earlier
    * - EST_CTRL arm
      - first word in every ring has port time t+16
    * - RING_CLEAR, EST_CTRL clear
-     - overrun reads 0 in the next status read, unless a capture sets it again
+     - overrun reads 0 in the next status read, unless a word with port time
+       t-2 or later (feedback ring: t+4 or later) is captured into the full
+       ring
 
 Where requests meet
 -------------------
@@ -630,9 +647,11 @@ Where requests meet
      - The commit copies the shadow value from before the estimator write. The
        estimator's value stays in the shadow set.
    * - hop and profile write
-     - A write whose packet ended 32 or more cycles before the hop's port time
-       is used. A hop sooner after the write loads terms that are not
-       specified. A running profile is never changed by a write.
+     - A hop with port time h uses the writes to its profile accepted at h-32
+       or earlier and none accepted at h-4 or later. A write to its profile
+       accepted in between leaves its start phase and terms not specified.
+       Writes to other profiles do not affect it, and a running profile is
+       never changed by a write.
    * - hop and PROF_CTRL_p write (revision 2)
      - A hop with port time t+5 or earlier uses the old bit, one with t+6 or
        later the new bit, for a write accepted at edge t. Both requests are
@@ -646,10 +665,10 @@ Where requests meet
        capture, which the arm then restarts. A later trigger freezes the new
        capture.
    * - arm during an iteration
-     - The arm is held until the iteration has issued its last ring read. If
-       that read is driven after edge r, the first word in every ring has port
-       time r+12. An arm that reaches the estimator after that read is not
-       held.
+     - The arm is held until the iteration has issued its last ring read, and
+       the first word in every ring has port time t+N+23, for a start whose
+       data word is accepted at edge t. An arm accepted at t+N+8 or later
+       is not held.
    * - trigger during an iteration
      - ignored, because the rings are frozen
    * - register read during an iteration
@@ -658,7 +677,7 @@ Where requests meet
    * - start during an iteration
      - ignored
    * - clear overrun and a capture that sets overrun, in one cycle
-     - overrun stays set
+     - overrun stays set. Register timing gives the port times.
    * - register read and a write of the same register at the same edge
      - The order is free. A read sees every write that reached the partition
        at an earlier edge.
@@ -687,14 +706,16 @@ lengths is given in the specification.
 
 A clk_tx reset returns every clk_tx register to its reset value, the
 configuration included. It aborts an iteration and a packet in progress. Ring
-contents are not cleared, but every ring is left disarmed. The pass-through
-keeps running. A clk_rx reset clears the valid bits of the pass-through only,
-and the clk_tx domain keeps running.
+contents are not cleared, but every ring is left disarmed. If rst_tx_n is first
+sampled low at edge ta during a capture, a channel ring holds the words up to
+port time ta-6 and the feedback ring those up to port time ta, and later words
+are not written. The pass-through keeps running. A clk_rx reset clears the
+valid bits of the pass-through only, and the clk_tx domain keeps running.
 
 If rst_tx_n is first sampled low at edge ta, the reset acts on every level at
-edge ta+2, so the outputs of the packet lanes are low from edge ta+3. If
-rst_tx_n is first sampled high again at edge t0, the reset acts up to edge
-t0+3, and the first edge at which the design accepts a transfer is t0+4.
+edge ta+2, so cfg_in_ready is low from edge ta+2 and cfg_out_valid from edge
+ta+3. If rst_tx_n is first sampled high again at edge t0, the reset acts up to
+edge t0+3, and the first edge at which the design accepts a transfer is t0+4.
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +736,7 @@ t0+3, and the first edge at which the design accepts a transfer is t0+4.
      - ignored
      - rings are disarmed until an arm
    * - cfg_in_ready
-     - low at edges ta+3 to t0+3
+     - low at edges ta+2 to t0+3
      - high at edge t0+4, when the first word can be accepted
    * - cfg_out_valid
      - low at edges ta+3 to t0+3
@@ -953,8 +974,8 @@ holds for that path too.
      - static
      - scan controls
 
-In shift mode every partition port other than the clock is budgeted at 4.0 ns
-against the 10 ns period.
+In shift mode every partition port other than the clock and the scan controls
+is budgeted at 4.0 ns against the 10 ns period.
 
 Partition transfers
 ~~~~~~~~~~~~~~~~~~~
@@ -971,8 +992,10 @@ edge e is said to reach the partition at edge e.
      - Timing
    * - register request
      - A data word accepted at cfg_in at edge t reaches its target at edge t+4.
-       A partition accepts a request every cycle, and the decoder keeps at most
-       one read outstanding.
+       A read header accepted at edge t sends its first request, which reaches
+       the target at edge t+4, so a read sees every write of the packets
+       before it. A partition accepts a request every cycle, and the decoder
+       keeps at most one read outstanding.
    * - register response
      - For a plain register reached at edge e, reg_rsp_valid and reg_rsp_data
        are driven after edge e+2. For a ring word, after edge e+3 at the
@@ -1033,12 +1056,14 @@ match.
    * - COMMIT
      - applies to the DAC words of every sample word with port time e-8 or
        later, and to none earlier
-   * - profile register write
-     - used by hops with port time e+28 or later
+   * - FREQ_LO_p to PHASE_HI_p write
+     - used by every hop to the profile with port time e+28 or later, and by
+       none with port time e or earlier, unless another write to the profile
+       falls between
    * - PROF_CTRL_p write (revision 2)
      - used by hops with port time e+2 or later, and by none earlier
    * - RING_STATUS read
-     - reports the ring's state after edge e+1, driven after edge e+2
+     - reports the ring's state after edge e, driven after edge e+2
    * - ring word read
      - reaches the SRAM at edge e+2, one edge later for each capture write to
        the same bank at that edge, and is driven after the edge that follows
@@ -1050,4 +1075,22 @@ match.
      - the estimator's value is kept
 
 The mixer output of the sample word with port time p is presented to the ring
-in cycle p+6 and written into the SRAM at edge p+8.
+in cycle p+6 and written into the SRAM at edge p+8. The feedback word of port
+time p is presented to its ring in the cycle after edge p and written into the
+SRAM at edge p+2.
+
+.. list-table:: Estimator register timing at the partition ports
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Request reaching the estimator at edge e
+     - Effect
+   * - FB_STATUS or FB_VALID_WORDS read
+     - reports the feedback ring's state after edge e, which holds the words
+       up to port time e-1, driven after edge e+2. For an arm accepted at
+       cfg_in at t_a and a read header accepted at t_h, FB_STATUS gives count
+       t_h - t_a - 12 (at most 1,024), and both read the state from before
+       the arm up to t_h = t_a + 12.
+   * - FB_RING read
+     - returns the word as written by the captures of every feedback word with
+       port time up to e
